@@ -1,0 +1,476 @@
+Specification
+=============
+
+``ccalf`` collects cross-component ALF (CC-ALF) statistics for one half of an
+8K picture and decides, at the end of every slice, up to four CC-ALF filters
+for Cb and for Cr and which of them each CTU uses. The encoder has two of
+these blocks, one per pipeline. The block is one flat macro on ASAP7 at
+1.125 GHz (889 ps). Ports, registers and stream formats are in the interface
+page. This page fixes the function, bit for bit, and the structure that
+implements it.
+
+Every arithmetic rule below is exact. The reference model (``model/``)
+follows it, and the RTL matches the model bit for bit. ``>>`` is an
+arithmetic shift right (rounding toward minus infinity) and ``/`` in
+pseudo-code is written out where it appears. Values are two's complement.
+
+Throughput
+----------
+
+A half picture is 3,840 x 4,320 luma samples, 4,147,200 chroma positions. At
+120 pictures per second that is 497.7 M positions/s. Each position needs 42
+products, which ``LANES`` multiply-accumulate lanes share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cycles per position
+     - Positions/s at 1.125 GHz
+   * - 14
+     - 3
+     - 375 M
+   * - 21
+     - 2
+     - 562 M
+   * - 28
+     - 1.5 (3 cycles per 2 positions)
+     - 750 M
+
+``LANES`` is a parameter of the top module with these three legal values. In
+a sustained stream the block takes one beat (two positions) every
+``84/LANES`` cycles, within 1% over a slice. It was set after the first
+synthesis (see ``runs/``).
+
+Window
+------
+
+For chroma position ``(xc, yc)`` of a slice, the centre luma sample is at
+``(x, y) = (2xc, 2yc)``, with ``y`` counted from the top of the picture. The
+seven luma differences, in tap order, are
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Sample
+     - (x, y-1)
+     - (x-1, y)
+     - (x+1, y)
+     - (x-1, y+1)
+     - (x, y+1)
+     - (x+1, y+1)
+     - (x, y+2)
+
+and ``d_i = L(sample_i) - L(x, y)``, an 11-bit signed value.
+
+Rows are chosen in this order:
+
+1. Offsets: ``ra = y-1``, ``rb = y+1``, ``rc = y+2``.
+2. Virtual boundary. Let ``v = y mod 128``. It applies unless the CTU row of
+   ``y`` is the last of the picture and is 124 rows or shorter. Where it
+   applies and ``v = 122``, ``rc = y+1``. Where it applies and ``v = 124``,
+   ``ra = rb = rc = y``.
+3. Slice clamp. Each row is clamped to ``[top, bottom]``, the first and last
+   luma rows of the slice.
+
+Columns are clamped to ``[0, WIDTH-1]``. The targets are
+``t_Cb = Cb_orig - Cb_alf`` and ``t_Cr = Cr_orig - Cr_alf`` of the position,
+11-bit signed.
+
+Statistics
+----------
+
+For each CTU and each of its chroma positions, the block adds
+
+* ``R_ij += d_i * d_j`` for ``0 <= i <= j <= 6`` (28 values, shared by Cb
+  and Cr),
+* ``E_Cb,i += d_i * t_Cb`` and ``E_Cr,i += d_i * t_Cr`` (seven each).
+
+Every product is below 2^20 in magnitude, and a CTU has at most 4,096 chroma
+positions, so every statistic is below 2^32 in magnitude. The accumulators
+and the statistics memory keep 36 bits. The order of the 42 values in six
+words of seven is given in the interface page (Statistics dump).
+
+Decision
+--------
+
+A slice's decision starts when its statistics are complete. Cb and Cr are
+decided alike and independently, Cb first. The slice descriptor supplies
+``N``, ``LAMBDA`` and ``PASSES``. For one component, let ``R`` be a CTU's
+28 autocorrelations (with ``R_ji = R_ij``) and ``E`` its seven
+cross-correlations for that component.
+
+Assignment
+~~~~~~~~~~
+
+``class[n]`` is 0 (off) or 1 to 4. Before the first pass, CTU ``n`` has
+``class[n] = (n mod 4) + 1``. Pass ``p`` (1 to ``PASSES``) does:
+
+1. Class sums: for each class ``k`` of 1 to 4, ``S_k`` and ``B_k`` are the sums
+   of ``R`` and ``E`` over the CTUs with ``class[n] = k``. Sums are exact (40
+   bits hold 60 CTUs).
+2. Solve each class that has at least one CTU (below), giving the
+   coefficients ``g_k``. A class without CTUs has ``g_k = 0``.
+3. Quantize each ``g_k`` to ``f_k`` (below).
+4. Candidates: the classes whose ``f_k`` is not all zero, in increasing
+   ``k``. Their count is ``M`` and candidate ``m`` (1 to ``M``) is class
+   ``K(m)``.
+5. Select a new class for every CTU (below).
+6. The pass is the last when the new classes equal the old ones, or when
+   ``p = PASSES``. Otherwise the new classes become ``class`` and the next
+   pass begins.
+
+Output: the filters of the last pass that at least one CTU uses after its
+selection, in increasing class order, numbered 1 to ``F``. Each CTU's index
+is the number of its filter in that list, or 0. The component header gives
+``F`` and the passes run.
+
+Solve
+~~~~~
+
+Input: ``S`` (28 values) and ``B`` (7 values) of one class. Output: seven
+coefficients ``g`` in units of 1/128.
+
+Normalization::
+
+    m = max(S_00, S_11, ..., S_66)
+    s = max(0, bitlen(m) - 20)          # bitlen(0) = 0, bitlen(1) = 1
+    A_ij = S_ij >> s                    # |A_ij| < 2^20
+    b_i  = clamp(B_i >> s, -2^30, 2^30 - 1)
+
+Elimination, on 32-bit working entries ``W_ij`` (``i <= j``) and 40-bit
+``y_i``. Every subtraction below wraps to that width::
+
+    W_ij = A_ij, y_i = b_i, active_i = 1
+    for k in 0..6:
+        p = W_kk
+        if p <= 16:
+            active_k = 0
+            continue
+        for i in k+1..6 with active_i:
+            l = qdiv(W_ki << 16, p, 24)
+            for j in i..6 with active_j:
+                W_ij = W_ij - ((l * W_kj) >> 16)
+            y_i = y_i - ((l * y_k) >> 16)
+
+Back substitution, with ``x`` in units of 2^-16 and a 64-bit wrapping
+accumulator::
+
+    for k in 6 down to 0:
+        if not active_k:
+            x_k = 0
+            continue
+        acc = y_k << 16
+        for j in k+1..6 with active_j:
+            acc = acc - W_kj * x_j
+        x_k = qdiv(acc, W_kk, 30)
+
+    g_k = clamp((x_k + 256) >> 9, -127, 127)
+
+``qdiv(a, p, q)`` divides by shift and subtract (EECS150 Lecture 26,
+Division, version 3, with the signs removed first). With ``p > 0``, it
+returns ``sign(a) * floor(|a| / p)``, clamped to ``[-2^q, 2^q - 1]``. The
+clamp is reached when ``|a| >= p * 2^q``, which the divider tests before it
+starts.
+
+A pivot of 16 or below marks a tap that the class cannot predict (flat or
+letterboxed content, or a rank-deficient matrix such as vertical colour
+bars). That tap's coefficient is 0 and it takes no further part. A class
+whose statistics are all zero has every pivot at 0 and ``g = 0``.
+
+Quantize
+~~~~~~~~
+
+Levels, in search order: 0, 1, -1, 2, -2, 4, -4, 8, -8, 16, -16, 32, -32,
+64, -64. The start value of each tap is the level nearest to ``g_i``; a tie
+takes the smaller magnitude, and ``|g_i| >= 64`` takes ±64. Taps that the
+solve made inactive stay 0. One sweep over the taps, in order 0 to 6,
+replaces each tap in turn by the level of least error, the others held::
+
+    for i in 0..6 with active_i:
+        G = sum over j != i of f_j * A_ij
+        best = none
+        for v in levels:
+            e = v*v*A_ii + 2*v*G - 256*v*b_i
+            if best is none or e < best_e:
+                best, best_e = v, e
+        f_i = best
+
+``e`` is the change of ``16384 * SSE`` against ``f_i = 0``, with ``A`` and
+``b`` of the normalized class. It fits in 48 bits.
+
+Select
+~~~~~~
+
+For CTU ``n`` and candidate ``m`` with coefficients ``f``, the distortion
+change against off is::
+
+    D_m = sum over i of f_i^2 * R_ii
+        + 2 * sum over i < j of f_i * f_j * R_ij
+        - 256 * sum over i of f_i * E_i
+
+on the CTU's own 36-bit statistics, exact in 56 bits. The rate of an index,
+truncated unary with ``M`` as its largest value, is
+
+* ``bits(0) = 1``,
+* ``bits(m) = m + 1`` for ``1 <= m < M``,
+* ``bits(M) = M``.
+
+Costs are ``J_0 = LAMBDA * bits(0) * 1024`` for off and
+``J_m = D_m + LAMBDA * bits(m) * 1024``. The compare takes off first, then
+candidates 1 to ``M``, and a candidate replaces the running best only when
+its cost is strictly lower. The new class is 0 for off or ``K(m)``. With
+``M = 0`` every CTU is off.
+
+``LAMBDA`` has four fractional bits, so ``LAMBDA * 1024`` is lambda in units
+of 1/16384 of a squared sample.
+
+Decision time
+~~~~~~~~~~~~~
+
+The decision time of a slice runs from the cycle when its statistics are
+complete to the acceptance of the last beat of its message, with
+``res_ready`` high. The RTL must not exceed::
+
+    T(N, P) = P * (60*N + 12800) + 24*N*dump + 128
+
+with ``N`` the slice's CTU count and ``P`` the pass limit. The model prints the
+exact count it expects for each case, and the bench measures it from the
+ports (the decision of slice ``s`` is counted from the acceptance of the beat
+that completes its input to the last beat of its message, which adds at most
+one band).
+
+The slice time at ``LANES = 21`` is 2 cycles per chroma position, so
+``64 * WIDTH`` cycles for a slice of 256 rows. With ``P = 8`` and the dump on,
+``N = 2*ceil(WIDTH/128)`` and::
+
+    8 * (60*N + 12800) + 24*N + 128  <=  64 * WIDTH
+
+holds from ``WIDTH = 1,856``. Below that width, or with shorter slices, a
+decision can outlast the next slice, and the sample stream waits for the busy
+buffer (interface page, Back-pressure). Results stay exact.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``ccalf_sample_in``
+     - Skid buffer on the sample stream, picture framing and descriptor,
+       drain band after each picture
+   * - ``ccalf_linebuf``
+     - Three luma row slots and the delayed chroma targets in LB0 to LB2
+   * - ``ccalf_window``
+     - Row choice, clamps, the seven differences and two targets of each
+       position
+   * - ``ccalf_lanes``
+     - ``LANES`` multipliers and the 42 accumulators, clear and stall
+   * - ``ccalf_flush``
+     - Snapshot of the accumulators at each CTU segment end, read, add and
+       write into the statistics memory
+   * - ``ccalf_statbuf``
+     - Two slice buffers in ST0 to ST2, busy flags, slice descriptors, bank
+       arbitration
+   * - ``ccalf_decide``
+     - Decision sequencer: class sums, refit loop, output and dump
+   * - ``ccalf_solver``, ``ccalf_divider``
+     - Fixed-point elimination and back substitution, shift-and-subtract
+       divider
+   * - ``ccalf_quant``
+     - Level search of each coefficient
+   * - ``ccalf_select``
+     - Cost of each candidate for each CTU, running best-cost compare
+   * - ``ccalf_result_out``
+     - Output FIFO and registers of the result stream
+   * - ``ccalf_ahb``
+     - AHB-Lite slave, registers and committed set (``hclk``)
+   * - ``ccalf_cfg_sync``
+     - Configuration and status transfer between ``hclk`` and ``clk``
+   * - ``ccalf_refbus``
+     - The two stages of the crossing bus
+   * - ``ccalf_reset_tree``
+     - Reset synchronizer, pipelined and replicated reset, reset done
+   * - ``ccalf_sram``, ``ccalf_clock_gate``, ``ccalf_sync``,
+       ``ccalf_reset_sync``
+     - Wrappers of the SRAM, the clock gate cell and the synchronizers
+
+Line buffer
+~~~~~~~~~~~
+
+Chroma row ``b`` of a slice needs luma rows ``2b-1`` to ``2b+2``. It is
+computed while band ``b+1`` arrives, from rows ``2b-1``, ``2b`` and ``2b+1``
+held in three row slots and row ``2b+2`` from the beat. A slot is one SRAM,
+words 0 to 159, 24 samples (240 bits) a word, sample ``j`` of the word in
+bits ``[10j+9:10j]``. After the read of a column, rows ``2b+2`` and ``2b+3``
+are written over the slots of rows ``2b-1`` and ``2b``.
+
+The Cb and Cr targets of chroma row ``b`` arrive with band ``b`` and are used
+one band later. Target group ``g`` (chroma positions ``10g`` to ``10g+9``,
+five beats) is 220 bits, position ``10g+j`` in bits ``[22j+21:22j]`` as
+``{t_Cr, t_Cb}``. Group ``g`` lies in SRAM ``g mod 3``, word
+``160 + floor(g/3)``, and each word is read and then written in place.
+
+Band 0 of a picture is stored without computing. A beat of band ``k >= 1``
+of a slice computes chroma row ``k-1`` of that slice. Band 0 of the next slice of the same
+picture computes the previous slice's last chroma row, with row ``2b+2``
+clamped. After a picture's last band, ``ccalf_sample_in`` issues a drain band
+of ``WIDTH/4`` internal beats that computes the picture's last chroma row and
+takes no input.
+
+Lanes and flush
+~~~~~~~~~~~~~~~
+
+Products are numbered in the order of the statistics (interface page, words 0
+to 5): product ``q`` feeds accumulator ``q``. A segment is one chroma row of
+one CTU column (64 positions, or 32 in a half-width last column). At a
+segment's first position each accumulator loads its product instead of adding
+it (the clear). At a segment's end the 42 values move to the ``flush``
+register, which adds them into the CTU's entry of the statistics memory. The
+first chroma row of each CTU writes without reading. A stall (no position, or
+``flush`` still busy) holds every lane.
+
+Statistics memory
+~~~~~~~~~~~~~~~~~
+
+An entry is ``e = 60*buffer + n``. Bank ``j`` (ST0 to ST2) holds words ``2j``
+and ``2j+1`` of every entry at addresses ``2e`` and ``2e+1``, 240 of its 256
+words. Word ``w`` of an entry is 252 bits, statistic ``j`` in bits
+``[36j+35:36j]``.
+
+Each slice buffer has a busy flag. It is set when its slice starts filling
+and cleared when the last beat of its message is accepted, or when its slice
+is abandoned. The fill side checks the flag before the first write into a
+buffer and waits while it is set. The fill side has priority at every bank,
+and the decision side waits for a free cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``clk``
+     - 889 ps
+     - 5 ns
+   * - ``hclk``
+     - 2 ns, asynchronous to ``clk``
+     - 5 ns, same edges as ``clk``
+
+``rst_n`` enters a two-stage synchronizer with asynchronous assertion.
+Its output feeds a reset tree of two registered stages, replicated for each
+group of units. The port registers of ``smp_ready`` and ``res_valid`` are
+cleared from the first stage, so both fall on a ``clk`` edge and never
+between edges. A reset-done register is set one cycle after the last stage
+of every replica has released, and both ports stay low until it is set and a
+configuration record has been captured. Every core register has a
+synchronous reset from its replica, except data registers that need none.
+
+``hresetn`` is a synchronous reset of the ``hclk`` domain, timed as an AHB
+input. The configuration record crosses by a toggle handshake: the ``hclk``
+side loads a transfer register (no reset) and toggles a request, the core
+captures the record when it sees the toggle through a two-stage synchronizer
+and returns an acknowledge toggle. The core's request level ("configuration
+needed") is set by its reset and cleared by a capture. Status crosses the
+other way by toggles (frame error) and synchronized levels (configured).
+
+Scan
+----
+
+Every flop is a scan flop except the two stages of the ``rst_n`` synchronizer,
+which need an asynchronous reset that the kit's scan flops lack. There are 24
+chains, balanced to within one flop. A chain that passes from ``hclk`` to
+``clk`` registers has a lockup latch. Clock gates are ``ICGx1_ASAP7_75t_L``
+cells with their SE pin on ``scan_en``.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Both SRAM groups stand against the north
+edge, the line buffer (LB0 to LB2) in the west and the statistics (ST0 to ST2)
+in the east. The sample pins sit in the central gap between them, above
+``sample_in`` and ``window``. The logic fills one band across the south: the
+lanes below the window, ``flush`` below the statistics group, ``decide`` and
+``result_out`` in the south-east next to the result pins, ``ahb`` and
+``cfg_sync`` in the south-west. The crossing bus enters at the west edge and
+leaves at the east edge, inside that band, below the SRAMs.
+
+Each SRAM is 33.25 x 84 um with all its pins on one long edge (M4). Every
+SRAM is placed R0 or MY, with its pin edge facing the central gap or a channel
+shared with a neighbour's pin edge (LB0 with LB1, ST1 with ST2). Six SRAMs
+take 199.5 um of width. A shared pin channel is 12 um (about five hold
+buffers for each SRAM input and the registers at its outputs), the central
+gap at least 30 um, and the halos 2 um. The core width is therefore at least
+199.5 + 2 x 12 + 30 + 2 x 2 (outer halos) = 257.5 um, and its height is
+set by the 54% utilization at RTL freeze and the 1.5:1 aspect. The floorplan
+script states these widths, and the floorplan check holds the placed design
+to them.
+
+Signals route on M1 to M7. The power grid is on M8 and M9, joined to the cell
+rails and to the SRAM supply pins on M4 by via stacks.
+
+Stimulus generator
+------------------
+
+The testbench and the model make the same pictures from a few numbers, so
+only expected results are stored. All arithmetic is on unsigned 32-bit values
+and wraps::
+
+    mix(v):  v ^= v >> 16;  v *= 0x7feb352d;  v ^= v >> 15;  v *= 0x846ca68b;  v ^= v >> 16
+    h(seed, plane, x, y) = mix(seed*0x9e3779b1 + plane*0x85ebca77 + y*0xc2b2ae3d + x*0x27d4eb2f)
+
+A picture is given by WIDTH ``W``, HEIGHT ``H``, a content kind and a seed
+``s``. Luma ``L(x, y)`` and, for chroma position ``(xc, yc)``, the originals
+``O_c`` and ALF outputs ``A_c`` (``c`` = 0 for Cb, 1 for Cr) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Luma
+     - Chroma
+   * - 0, natural
+     - ``((3x + 2y) mod 512) + (h(s,0,x,y) & 255) + 128``
+     - ``O_c = 200 + (h(s,1+c,xc,yc) & 511)``,
+       ``A_c = clamp(O_c - q_c, 0, 1023)``
+   * - 1, colour bars
+     - ``64 + 128 * floor(8x / W)``
+     - ``O_c = 300 + 50 * floor(16xc / W) + 20c``,
+       ``A_c = O_c - ((h(s,3+c,xc,yc) & 15) - 8)``
+   * - 2, black
+     - 0
+     - ``O_c = A_c = 0``
+
+For kind 0, ``q_c = ((sum over i of T_c,i * e_i) >> 7) + (h(s,3+c,xc,yc) & 31) - 16``,
+where ``e_i`` are the seven tap differences of position ``(xc, yc)`` taken
+from ``L`` with both coordinates clamped to the picture (no slice clamp and
+no virtual boundary), and ``T_c`` is the row of this table chosen by
+``u = floor(xc / 64) mod 4`` for Cb and ``(u + 1) mod 4`` for Cr, negated for
+Cr:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - T0 to T6
+   * - 0
+     - 8, -4, -4, 2, 16, 2, -8
+   * - 1
+     - -16, 4, 4, 0, 0, 0, 8
+   * - 2
+     - 4, 8, 8, -2, -4, -2, 0
+   * - 3
+     - 0, 0, 0, 0, 0, 0, 0
