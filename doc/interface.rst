@@ -190,9 +190,13 @@ it holds when the picture's first beat arrives (the picture descriptor, see
      - Taken and discarded. STATUS.frame_error is set unless the block is
        waiting for a first picture after a core reset.
    * - Beat with ``smp_sof`` while a picture is open (early start)
-     - STATUS.frame_error is set. The open picture is abandoned: its
-       unfinished slice is dropped, produces no message, and its slice
-       buffer is freed. The beat itself starts the new picture.
+     - STATUS.frame_error is set. The open picture is abandoned. A slice
+       whose input is complete is still decided and sent. For a slice other
+       than the picture's last, its input includes band 0 of the next slice,
+       which completes its last chroma row. Every other slice of the picture
+       is dropped, produces no message, and frees its buffer. The beat itself
+       starts the new picture, after the block has finished the slices that
+       it keeps.
    * - Picture complete
      - The next beat must carry ``smp_sof``.
 
@@ -404,8 +408,8 @@ Transfers
      - One wait state (``ahb_hreadyout`` low in the first data-phase cycle),
        then OKAY. The register changes at the end of the second data-phase
        cycle.
-   * - Write of an out-of-range value, to an unmapped address, or of a size
-       other than word
+   * - Write of an out-of-range value, to an unmapped or unaligned address,
+       or of a size other than word
      - One wait state, then the two-cycle ERROR (``ahb_hresp`` high with
        ``ahb_hreadyout`` low, then high with ``ahb_hreadyout`` high). Nothing
        changes.
