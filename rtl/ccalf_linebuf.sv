@@ -538,22 +538,22 @@ module ccalf_linebuf (
 
   // Internal contracts
   for (genvar ram = 0; ram < 3; ram++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $onehot0({row_read || (row_write && (row_a_hot[ram] || row_b_hot[ram])),
                 (tgt_read || tgt_write) && s1.tsel == 2'(ram),
                 tgt_write_late && s2.tsel == 2'(ram)}));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(row_read && row_write));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(row_read && row_write));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s0_valid |-> s0.lane6 == 3'(s0.place.col % 10'd6) && s0.lane5 == 3'(s0.place.col % 10'd5)
                  && s0.word == 8'(s0.place.col / 10'd6)
                  && s0.taddr - TARGET_BASE == 8'(s0.place.col / 10'd15)
                  && s0.tsel == 2'((s0.place.col / 10'd5) % 10'd3));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     queue_write |-> queue_count < ($bits(queue_count))'(DEPTH) || pop);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     lb_valid && !lb_ready |=> lb_valid && $stable(head));
-  assert property (@(posedge clk) disable iff (!rst_n) beat_valid && !beat_ready |=> beat_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) beat_valid && !beat_ready |=> beat_valid);
 
 endmodule

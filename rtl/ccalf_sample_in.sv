@@ -94,6 +94,13 @@ module ccalf_sample_in
     else smp_ready <= core_ok && rst_n && count_next != 2'd2;
   end
 
+  // Record held when a first beat is taken at the port
+  config_t sof_cfg;
+
+  always_ff @(posedge clk) begin
+    if (push && smp_sof) sof_cfg <= cfg;
+  end
+
   // Picture descriptor
   logic        awaiting_first;
   logic        open;
@@ -115,7 +122,7 @@ module ccalf_sample_in
   logic [15:0] pic_next;
   logic [12:0] height_less;
 
-  assign height_less = cfg.height - 13'd1;
+  assign height_less = sof_cfg.height - 13'd1;
 
   // Position of the head beat
   logic [9:0]  col;
@@ -209,22 +216,22 @@ module ccalf_sample_in
     end
   end
 
-  // Latch the record at the first beat
+  // Latch the descriptor at the first beat
   always_ff @(posedge clk) begin
     if (start) begin
-      pic_enable        <= cfg.enable;
-      pic_dump          <= cfg.dump;
-      pic_lambda        <= cfg.lambda;
-      pic_passes        <= cfg.passes;
-      pic_width         <= cfg.width;
-      pic_last_col      <= cfg.width[11:2] - 10'd1;
-      pic_columns       <= cfg.width[11:7] + 5'(cfg.width[6]);
+      pic_enable        <= sof_cfg.enable;
+      pic_dump          <= sof_cfg.dump;
+      pic_lambda        <= sof_cfg.lambda;
+      pic_passes        <= sof_cfg.passes;
+      pic_width         <= sof_cfg.width;
+      pic_last_col      <= sof_cfg.width[11:2] - 10'd1;
+      pic_columns       <= sof_cfg.width[11:7] + 5'(sof_cfg.width[6]);
       pic_last_slice    <= height_less[12:8];
       pic_last_band     <= height_less[7:1];
       pic_last_ctu_row  <= height_less[12:7];
-      pic_short_ctu_row <= cfg.height[6:0] != 7'd0;
-      pic_last_ctus     <= height_less[7] ? 6'({cfg.width[11:7] + 5'(cfg.width[6]), 1'b0})
-                                          : 6'(cfg.width[11:7] + 5'(cfg.width[6]));
+      pic_short_ctu_row <= sof_cfg.height[6:0] != 7'd0;
+      pic_last_ctus     <= height_less[7] ? 6'({sof_cfg.width[11:7] + 5'(sof_cfg.width[6]), 1'b0})
+                                          : 6'(sof_cfg.width[11:7] + 5'(sof_cfg.width[6]));
       pic_number        <= pic_next;
     end
   end
@@ -403,9 +410,9 @@ module ccalf_sample_in
   end
 
   // Handshake contracts
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     beat_valid && !beat_ready |=> beat_valid && $stable(beat_data) && $stable(beat_col));
-  assert property (@(posedge clk) disable iff (!rst_n) fifo_count != 2'd3);
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> fifo_count != 2'd2 || pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fifo_count != 2'd3);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> fifo_count != 2'd2 || pop);
 
 endmodule

@@ -364,6 +364,6 @@ module ccalf_solver (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) div_done |-> state inside {ELIM_DIV, ELIM_MUL, BACK_DIV});
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) div_done |-> state inside {ELIM_DIV, ELIM_MUL, BACK_DIV});
 
 endmodule

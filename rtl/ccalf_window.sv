@@ -146,7 +146,7 @@ module ccalf_window (
   assign idle = !pos_valid;
 
   // Handshake contract
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pos_valid && !pos_ready |=> pos_valid && $stable(pos_diff) && $stable(pos_tgt) && $stable(pos_ctu));
 
 endmodule
