@@ -242,19 +242,19 @@ complete to the acceptance of the last beat of its message, with
 
     T(N, P) = P * (60*N + 12800) + 24*N*dump + 128
 
-with ``N`` the slice's CTU count and ``P`` the pass limit. The model prints the
-exact count it expects for each case, and the bench measures it from the
+with ``N`` the slice's CTU count and ``P`` the pass limit. The model prints this
+bound for each slice, and the bench measures the time from the
 ports (the decision of slice ``s`` is counted from the acceptance of the beat
 that completes its input to the last beat of its message, which adds at most
 one band).
 
 The slice time at ``LANES = 21`` is 2 cycles per chroma position, so
-``64 * WIDTH`` cycles for a slice of 256 rows. With ``P = 8`` and the dump on,
+``128 * WIDTH`` cycles for a slice of 256 rows. With ``P = 8`` and the dump on,
 ``N = 2*ceil(WIDTH/128)`` and::
 
-    8 * (60*N + 12800) + 24*N + 128  <=  64 * WIDTH
+    8 * (60*N + 12800) + 24*N + 128  <=  128 * WIDTH
 
-holds from ``WIDTH = 1,856``. Below that width, or with shorter slices, a
+holds from ``WIDTH = 896``. Below that width, or with shorter slices, a
 decision can outlast the next slice, and the sample stream waits for the busy
 buffer (interface page, Back-pressure). Results stay exact.
 
