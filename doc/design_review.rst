@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading the requirements and the
 plan only. Each finding below was worked through with a concrete case, and the
 plan was changed. No requirement was eased. The last column names the
 testbench run (``tests/bench/README.rst``) or flow run (``runs/``) that covers
-the finding.
+the finding. DR-10 to DR-14 came from a second reading of the plan and were
+settled in the specification before the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +24,8 @@ the finding.
      - high
      - Targets are held in words 160 to 223 of the line-buffer SRAMs, five
        beats a word, read and then overwritten in place.
-     - ``test=targets`` (statistics dump bit-exact); trial synthesis flop
-       count
+     - ``workload`` and ``content`` (statistics dump bit-exact); trial
+       synthesis flop count
    * - DR-2
      - Nothing stopped slice ``k+2`` from overwriting slice ``k`` while ``k``
        was still decided or dumped, with ``res_ready`` low for more than a
@@ -35,8 +36,8 @@ the finding.
        result beat. The fill side waits for it before its first write, so
        ``smp_ready`` falls. The specification states the decision-time bound
        and the smallest width at which it fits a slice.
-     - ``test=backpressure``; assertion in the statistics buffer that no
-       write reaches a busy buffer
+     - ``backpressure``; assertion in the statistics buffer that no write
+       reaches a busy buffer
    * - DR-3
      - The last chroma row and slice of picture ``N`` are computed during
        picture ``N+1``, after the core adopted the new configuration, so a
@@ -47,7 +48,7 @@ the finding.
        picture descriptor at the first beat and carried with the slice. The
        last row of a picture is computed by a drain band before the next
        picture is taken.
-     - ``test=config``
+     - ``config``
    * - DR-4
      - After a reset of one domain the handshake toggles could be equal again,
        so nothing was re-sent, and a second commit 2 ns after the first was
@@ -56,7 +57,7 @@ the finding.
      - A "configuration needed" level from the core and a dirty bit in
        ``hclk`` (set by commit and by the release of ``hresetn``). The
        transfer register has no reset.
-     - ``test=resets``, ``test=config``
+     - ``reset``, ``config``
    * - DR-5
      - The beat has no framing, so a core reset in mid-picture misframed every
        later picture, and a message cut by reset had no end marker.
@@ -64,14 +65,14 @@ the finding.
      - ``smp_sof`` marks a picture's first beat, and the block discards beats
        until it after a core reset. ``res_first`` and ``res_last`` frame each
        message, and the header carries picture and slice numbers.
-     - ``test=resets``, ``test=framing``
+     - ``reset``, ``framing``
    * - DR-6
      - ``smp_ready`` rose while later stages of the reset tree still held
        logic in reset.
      - medium
      - A reset-done register, set after every replica has released, gates
        ``smp_ready`` and ``res_valid``.
-     - ``test=resets`` (``smp_valid`` high through the release)
+     - ``reset`` (``smp_valid`` high through the release)
    * - DR-7
      - A zero-wait ERROR needs ``ahb_hwdata`` (valid 1.0 ns into the 2 ns
        cycle) to reach ``ahb_hresp`` within a 1.0 ns output budget, which
@@ -79,7 +80,7 @@ the finding.
      - medium
      - Every write takes one wait state and the range check is registered.
        ``ahb_hresp`` and ``ahb_hreadyout`` are register outputs.
-     - ``test=ahb``; placed timing shows no such path
+     - ``ahb``; placed timing shows no such path
    * - DR-8
      - With the SRAM groups on a diagonal and 10 um halos, the pin channels
        needed 82 um against the 55.5 um that six SRAMs leave of a 255 um
@@ -96,7 +97,7 @@ the finding.
      - A pivot of 16 or below makes the tap's coefficient 0 and takes it out
        of the solve. All-zero statistics give an all-zero filter, which is
        never a candidate.
-     - ``test=content`` (colour bars and black)
+     - ``content`` (colour bars and black)
    * - DR-10
      - An early ``smp_sof`` abandoned a picture while its slice buffer was
        busy. Only the last result beat cleared the flag, so the next picture
@@ -105,32 +106,32 @@ the finding.
      - An early ``smp_sof`` waits until the fill pipeline is idle, finishes
        the slices whose input is complete, then frees the open buffer and
        starts the new picture with that beat.
-     - ``test=framing``, with either buffer filling
+     - ``framing``, with either buffer filling
    * - DR-11
      - The reset synchronizer forced ``smp_ready`` and ``res_valid`` low
        asynchronously, inside the setup window of the neighbours' flops.
      - medium
      - Both port registers are cleared synchronously from the first stage of
        the reset tree, so they fall on a ``clk`` edge.
-     - ``test=resets`` (ports change on clock edges only)
+     - ``reset`` (ports change on clock edges only)
    * - DR-12
      - After a core reset the receiver could not find the start of the next
        message, because dump beats carry arbitrary data.
      - medium
      - Output ``res_first`` marks the first beat of each message, and the
        receiver drops an unfinished message when it sees it.
-     - ``test=resets``
+     - ``reset``
    * - DR-13
      - A core reset alone made the ``hclk`` side copy live registers that
        firmware had written but not committed.
      - medium
      - Registers are copied into a committed set at CTRL.commit, set to the
        defaults by ``hresetn``. Transfers load only from the committed set.
-     - ``test=config`` (writes without commit never reach the core)
+     - ``config`` and ``reset`` (writes without commit never reach the core)
    * - DR-14
      - CTRL.enable was not in the record, so its effect on the stream was
        undefined.
      - low
      - enable is in the record, resets to 0, is applied at picture starts,
        and a disabled block takes and discards whole pictures.
-     - ``test=enable``
+     - ``enable``
