@@ -1,0 +1,22 @@
+# Tool commands of the build
+
+# Synthesis
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTH = LANES=$(LANES) SYNTH_DIR=$(BUILD) SYNTH_SOURCES="$(SOURCES)" gatesyn tools/synth.tcl
+
+# Reference of the RTL for the equivalence check, without the scan outputs
+REFERENCE = gatesyn ref --top ccalf -G LANES=$(LANES) --remove-port scan_out
+
+# Layout steps take OpenROAD scripts
+PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+PNR = laypnr -threads $(THREADS) -exit
+
+# A constraint that matches nothing stops the constraint check under --no-guess. The one input without
+# an input delay (rst_n, checked by name in the script) is let pass by its count.
+PNR_STRICT = laypnr -threads $(THREADS) --no-guess --allow 'STA-9760:1 input port(s) missing set_input_delay' -exit
+
+# Equivalence
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQUIV = eqcheck --config
+EQUIV_TEMPLATE = tools/eqcheck.yaml
+
