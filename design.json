@@ -60,7 +60,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +lanes=21",
+      "+test=workload +lanes=14",
       "+test=config",
       "+test=backpressure",
       "+test=content",

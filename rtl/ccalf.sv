@@ -3,7 +3,7 @@
 module ccalf
   import ccalf_pkg::*;
 #(
-  parameter int LANES = 21
+  parameter int LANES = 14
 ) (
   input  logic         clk,
   input  logic         rst_n,
