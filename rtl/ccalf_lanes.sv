@@ -80,6 +80,41 @@ module ccalf_lanes #(
     return 0;
   endfunction
 
+  // Full adders across three rows
+  function automatic logic [1:0][21:0] carry_save(input logic [21:0] x, input logic [21:0] y,
+                                                   input logic [21:0] z);
+    logic [21:0] majority;
+    majority = (x & y) | (x & z) | (y & z);
+    return {{majority[20:0], 1'b0}, x ^ y ^ z};
+  endfunction
+
+  // Baugh-Wooley rows of an 11 x 11 signed product, reduced to a sum and a carry row
+  function automatic logic [1:0][21:0] product_rows(input logic [10:0] a, input logic [10:0] b);
+    logic [21:0] rows [11];
+    logic [1:0][21:0] level1 [3];
+    logic [1:0][21:0] level2 [2];
+    logic [1:0][21:0] level3 [2];
+    logic [1:0][21:0] level4;
+
+    for (int j = 0; j < 11; j++) begin
+      rows[j] = '0;
+      for (int i = 0; i < 11; i++) rows[j][i + j] = (a[i] & b[j]) ^ ((i == 10) != (j == 10));
+    end
+
+    // Add 2^11 + 2^21 for the inverted sign terms
+    rows[0][11] = 1'b1;
+    rows[0][21] = 1'b1;
+
+    // Reduce 11 rows to 8, 6, 4, 3 and 2
+    for (int n = 0; n < 3; n++) level1[n] = carry_save(rows[3*n], rows[3*n + 1], rows[3*n + 2]);
+    level2[0] = carry_save(level1[0][0], level1[0][1], level1[1][0]);
+    level2[1] = carry_save(level1[1][1], level1[2][0], level1[2][1]);
+    level3[0] = carry_save(level2[0][0], level2[0][1], level2[1][0]);
+    level3[1] = carry_save(level2[1][1], rows[9], rows[10]);
+    level4    = carry_save(level3[0][0], level3[0][1], level3[1][0]);
+    return carry_save(level4[0], level4[1], level3[1][1]);
+  endfunction
+
   // Position slots
   logic [SLOTS-1:0] slot_full;
   logic [98:0]      slot_data  [SLOTS];
@@ -96,7 +131,7 @@ module ccalf_lanes #(
   logic [SLOTS-1:0] slot_release, slot_take;
 
   // Start a segment's first frame only while the flush register is empty.
-  // Its clear reaches the accumulators two cycles later, by when the previous
+  // Its clear reaches the accumulators three cycles later, by when the previous
   // segment has moved, so the stall never needs to reach the lanes.
   assign frame_ready = &slot_full;
   assign start       = phase == 2'd0 && frame_ready && (!slot_first[0] || seg_ready);
@@ -155,36 +190,28 @@ module ccalf_lanes #(
     end
   end
 
-  // Issue stage control, one copy per accumulator group
-  logic             s1_valid     [GROUPS];
-  logic [1:0]       s1_phase     [GROUPS];
-  logic             s1_seg_first [GROUPS];
-  logic             s1_any, s1_end, s1_seg_last, s1_row, s1_slice;
-  logic [5:0]       s1_ctu;
+  // Issue stage control
+  logic       s1_valid, s1_seg_first, s1_end, s1_seg_last, s1_row, s1_slice;
+  logic [1:0] s1_phase;
+  logic [5:0] s1_ctu;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || fill_abort) begin
-      for (int g = 0; g < GROUPS; g++) s1_valid[g] <= 1'b0;
-      s1_any <= 1'b0;
-    end else begin
-      for (int g = 0; g < GROUPS; g++) s1_valid[g] <= issue;
-      s1_any <= issue;
-    end
+    if (!rst_n || fill_abort) s1_valid <= 1'b0;
+    else s1_valid <= issue;
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      s1_phase[g]     <= phase;
-      s1_seg_first[g] <= slot_first[0];
-    end
-    s1_end      <= phase == 2'(PHASES - 1);
-    s1_seg_last <= slot_last[SLOTS-1];
-    s1_ctu      <= slot_ctu[SLOTS-1];
-    s1_row      <= slot_row[SLOTS-1];
-    s1_slice    <= slot_slice[SLOTS-1];
+    s1_phase     <= phase;
+    s1_seg_first <= slot_first[0];
+    s1_end       <= phase == 2'(PHASES - 1);
+    s1_seg_last  <= slot_last[SLOTS-1];
+    s1_ctu       <= slot_ctu[SLOTS-1];
+    s1_row       <= slot_row[SLOTS-1];
+    s1_slice     <= slot_slice[SLOTS-1];
   end
 
-  // Lanes: operand select register, then multiply register
+  // Lanes: operand select, partial products, final add
+  logic [21:0] lane_sum     [LANES];
   logic [21:0] lane_product [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -193,7 +220,10 @@ module ccalf_lanes #(
     logic [10:0]        choice_b [PHASES];
     logic [10:0]        next_a, next_b;
     logic signed [10:0] operand_a, operand_b;
-    logic signed [21:0] product;
+    logic [1:0][21:0]   rows;
+    logic [20:0]        partial_sum;
+    logic [21:6]        partial_carry;
+    logic [21:0]        product;
 
     for (genvar f = 0; f < PHASES; f++) begin : g_phase
       localparam int SLOT = slot_of(l, f);
@@ -223,27 +253,68 @@ module ccalf_lanes #(
     always_ff @(posedge clk) begin
       operand_a <= next_a;
       operand_b <= next_b;
-      product   <= operand_a * operand_b;
     end
+
+    // Register only the bits that vary. In this tree bits 5:0 of the carry row are
+    // always 0 and bit 21 of the sum row is always 1.
+    assign rows = product_rows(operand_a, operand_b);
+
+    always_ff @(posedge clk) begin
+      partial_sum   <= rows[0][20:0];
+      partial_carry <= rows[1][21:6];
+    end
+
+    assign lane_sum[l] = {1'b1, partial_sum} + {partial_carry, 6'd0};
+
+    always_ff @(posedge clk) product <= lane_sum[l];
 
     assign lane_product[l] = product;
   end
 
-  // Multiply stage control
-  logic       s2_valid, s2_end, s2_seg_last, s2_row, s2_slice;
+  // Final add stage control, one copy per accumulator group
+  logic       s2_valid     [GROUPS];
+  logic [1:0] s2_phase     [GROUPS];
+  logic       s2_seg_first [GROUPS];
+  logic       s2_any, s2_end, s2_seg_last, s2_row, s2_slice;
   logic [5:0] s2_ctu;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || fill_abort) s2_valid <= 1'b0;
-    else s2_valid <= s1_any;
+    if (!rst_n || fill_abort) begin
+      for (int g = 0; g < GROUPS; g++) s2_valid[g] <= 1'b0;
+      s2_any <= 1'b0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) s2_valid[g] <= s1_valid;
+      s2_any <= s1_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      s2_phase[g]     <= s1_phase;
+      s2_seg_first[g] <= s1_seg_first;
+    end
     s2_end      <= s1_end;
     s2_seg_last <= s1_seg_last;
     s2_ctu      <= s1_ctu;
     s2_row      <= s1_row;
     s2_slice    <= s1_slice;
+  end
+
+  // Accumulate stage control
+  logic       s3_valid, s3_end, s3_seg_last, s3_row, s3_slice;
+  logic [5:0] s3_ctu;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fill_abort) s3_valid <= 1'b0;
+    else s3_valid <= s2_any;
+  end
+
+  always_ff @(posedge clk) begin
+    s3_end      <= s2_end;
+    s3_seg_last <= s2_seg_last;
+    s3_ctu      <= s2_ctu;
+    s3_row      <= s2_row;
+    s3_slice    <= s2_slice;
   end
 
   // Accumulators
@@ -256,22 +327,25 @@ module ccalf_lanes #(
     localparam int PHASE_B = (SLOTS == 2) ? source_phase(q, 1) : PHASE_A;
     localparam int GROUP   = q / GROUP_SIZE;
 
-    logic        acc_clear, acc_clk;
+    logic [3:0]  acc_clear;
+    logic        acc_clk;
     logic [21:0] addend;
-    logic [35:0] acc;
+    logic [35:0] operand, acc;
 
     always_ff @(posedge clk) begin
       if (!rst_n || fill_abort) acc_enable[q] <= 1'b0;
-      else acc_enable[q] <= s1_valid[GROUP] &&
-                            (s1_phase[GROUP] == 2'(PHASE_A) || s1_phase[GROUP] == 2'(PHASE_B));
+      else acc_enable[q] <= s2_valid[GROUP] &&
+                            (s2_phase[GROUP] == 2'(PHASE_A) || s2_phase[GROUP] == 2'(PHASE_B));
     end
 
-    always_ff @(posedge clk) acc_clear <= s1_seg_first[GROUP] && s1_phase[GROUP] == 2'(PHASE_A);
+    // Keep one clear register per nine bits of the operand, so that the clear needs no
+    // buffer tree ahead of the adder
+    always_ff @(posedge clk) acc_clear <= {4{s2_seg_first[GROUP] && s2_phase[GROUP] == 2'(PHASE_A)}};
 
+    // Pick between two lanes at the final add, so that the addend comes from a register
     if (LANE_B != LANE_A) begin : g_two
-      logic acc_second;
-      always_ff @(posedge clk) acc_second <= s1_phase[GROUP] == 2'(PHASE_B);
-      assign addend = acc_second ? lane_product[LANE_B] : lane_product[LANE_A];
+      always_ff @(posedge clk)
+        addend <= (s2_phase[GROUP] == 2'(PHASE_B)) ? lane_sum[LANE_B] : lane_sum[LANE_A];
     end else begin : g_one
       assign addend = lane_product[LANE_A];
     end
@@ -283,7 +357,11 @@ module ccalf_lanes #(
       .gclk   (acc_clk)
     );
 
-    always_ff @(posedge acc_clk) acc <= (acc_clear ? 36'd0 : acc) + {{14{addend[21]}}, addend};
+    for (genvar b = 0; b < 4; b++) begin : g_operand
+      assign operand[9*b +: 9] = acc_clear[b] ? 9'd0 : acc[9*b +: 9];
+    end
+
+    always_ff @(posedge acc_clk) acc <= operand + {{14{addend[21]}}, addend};
 
     assign seg_stats[36*q +: 36] = acc;
   end
@@ -291,19 +369,19 @@ module ccalf_lanes #(
   // Segment hand-off to the flush register
   always_ff @(posedge clk) begin
     if (!rst_n || fill_abort) seg_valid <= 1'b0;
-    else if (s2_valid && s2_end && s2_seg_last) seg_valid <= 1'b1;
+    else if (s3_valid && s3_end && s3_seg_last) seg_valid <= 1'b1;
     else if (seg_ready) seg_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (s2_valid && s2_end && s2_seg_last) begin
-      seg_ctu        <= s2_ctu;
-      seg_first_row  <= s2_row;
-      seg_slice_last <= s2_slice;
+    if (s3_valid && s3_end && s3_seg_last) begin
+      seg_ctu        <= s3_ctu;
+      seg_first_row  <= s3_row;
+      seg_slice_last <= s3_slice;
     end
   end
 
-  assign idle = !(|slot_full) && phase == 2'd0 && !s1_any && !s2_valid && !seg_valid;
+  assign idle = !(|slot_full) && phase == 2'd0 && !s1_valid && !s2_any && !s3_valid && !seg_valid;
 
   // Internal contracts
   assert property (@(posedge clk) LANES == 14 || LANES == 21 || LANES == 28);

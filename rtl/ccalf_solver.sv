@@ -139,8 +139,10 @@ module ccalf_solver (
   // Multiplier pipeline, 32 x 40 signed, low 64 bits
   logic        m0_valid, m1_valid, m2_valid, m3_valid;
   logic [1:0]  m0_kind, m1_kind, m2_kind, m3_kind;
-  logic [2:0]  m0_row, m1_row, m2_row, m3_row;
-  logic [2:0]  m0_col, m1_col, m2_col, m3_col;
+  logic [2:0]  m0_row, m1_row, m2_row;
+  logic [2:0]  m0_col, m1_col, m2_col;
+  logic [27:0] m3_w_select;
+  logic [6:0]  m3_y_select;
   logic [31:0] m0_a;
   logic [39:0] m0_b;
   logic signed [22:0] m1_part [3][4];
@@ -174,8 +176,12 @@ module ccalf_solver (
     m2_row  <= m1_row;
     m2_col  <= m1_col;
     m3_kind <= m2_kind;
-    m3_row  <= m2_row;
-    m3_col  <= m2_col;
+  end
+
+  // Decode the write-back entry a stage early to keep the index arithmetic out of the last stage
+  always_ff @(posedge clk) begin
+    m3_w_select <= 28'd1 << entry(m2_row, m2_col);
+    m3_y_select <= 7'd1 << m2_row;
   end
 
   logic m0_clk, m1_clk, m2_clk, m3_clk;
@@ -237,16 +243,32 @@ module ccalf_solver (
   ccalf_clock_gate u_gate_x   (.clk, .enable(x_write),               .scan_en, .gclk(x_clk));
   ccalf_clock_gate u_gate_acc (.clk, .enable(acc_init || write_acc), .scan_en, .gclk(acc_clk));
 
+  // Read the target entries by their one-hot selects
+  logic [31:0] w_target, w_update;
+  logic [39:0] y_target, y_update;
+
+  always_comb begin
+    w_target = '0;
+    y_target = '0;
+    for (int n = 0; n < 28; n++) if (m3_w_select[n]) w_target |= w[n];
+    for (int n = 0; n < 7; n++) if (m3_y_select[n]) y_target |= y[n];
+  end
+
+  assign w_update = w_target - m3_product[47:16];
+  assign y_update = y_target - m3_product[55:16];
+
   always_ff @(posedge w_clk) begin
     if (load) w <= matrix;
-    else w[entry(m3_row, m3_col)] <= w[entry(m3_row, m3_col)] - m3_product[47:16];
+    else begin
+      for (int n = 0; n < 28; n++) if (m3_w_select[n]) w[n] <= w_update;
+    end
   end
 
   always_ff @(posedge y_clk) begin
     if (load) begin
       for (int n = 0; n < 7; n++) y[n] <= {{9{target[n][30]}}, target[n]};
     end else begin
-      y[m3_row] <= y[m3_row] - m3_product[55:16];
+      for (int n = 0; n < 7; n++) if (m3_y_select[n]) y[n] <= y_update;
     end
   end
 
