@@ -43,3 +43,41 @@ output_ns = [0.0, 1.0]
 
 [power]
 workload = "test=workload,lanes=14"
+
+# Lockup latches where a scan chain passes between the clk and hclk registers
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains at each change of clock domain"
+
+# Registers are at most 24 bits wide, and unused bits read 0
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "no register has bits above 23, and unused bits read 0"
+
+# The slave accepts and ignores the burst type and protection, and IDLE and BUSY differ only in htrans[0]
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "burst and protection are ignored, and htrans[1] alone tells a transfer from IDLE or BUSY"
+
+# Handshake toggles and levels of the configuration transfer, each through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.request", "u_cfg_sync.ack", "u_cfg_sync.need", "u_cfg_sync.core_cfg_valid", "u_cfg_sync.fe_toggle"]
+reason = "request and acknowledge toggles, need and configured levels, and the frame-error toggle"
+
+# Asynchronous core reset into its synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_tree.u_reset_sync.meta", "u_reset_tree.u_reset_sync.rst_sync_n"]
+reason = "rst_n is asserted at any time and released through two flops"
+
+# Configuration record, captured on the synchronized request toggle
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.transfer"]
+to = ["u_cfg_sync.core_cfg"]
+reason = "the transfer register holds from before the request toggles until the acknowledge returns"
