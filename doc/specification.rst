@@ -39,8 +39,10 @@ products, which ``LANES`` multiply-accumulate lanes share.
 
 ``LANES`` is a parameter of the top module with these three legal values. In
 a sustained stream the block takes one beat (two positions) every
-``84/LANES`` cycles, within 1% over a slice. It was set after the first
-synthesis (see ``runs/``).
+``84/LANES`` cycles, within 1% over a slice. ``LANES`` is 14: the first
+synthesis gave the cell count nearest the planned 51,000 at that value
+(``runs/trial-synthesis.rst``). At 14 lanes the block carries 8K at 90
+pictures per second.
 
 Window
 ------
@@ -248,15 +250,19 @@ ports (the decision of slice ``s`` is counted from the acceptance of the beat
 that completes its input to the last beat of its message, which adds at most
 one band).
 
-The slice time at ``LANES = 21`` is 2 cycles per chroma position, so
-``128 * WIDTH`` cycles for a slice of 256 rows. With ``P = 8`` and the dump on,
-``N = 2*ceil(WIDTH/128)`` and::
+The slice time is ``42/LANES`` cycles per chroma position, so
+``64 * WIDTH * 42/LANES`` cycles for a slice of 256 rows (``192 * WIDTH`` at 14
+lanes). With ``P = 8`` and the dump on, ``N = 2*ceil(WIDTH/128)`` and the
+bound fits one slice time from ``WIDTH = 576`` at 14 lanes (896 at 21, 1,216
+at 28). Below that width, or with shorter slices, a decision can outlast the
+next slice, and the sample stream waits for the busy buffer (interface page,
+Back-pressure). Results stay exact.
 
-    8 * (60*N + 12800) + 24*N + 128  <=  128 * WIDTH
-
-holds from ``WIDTH = 896``. Below that width, or with shorter slices, a
-decision can outlast the next slice, and the sample stream waits for the busy
-buffer (interface page, Back-pressure). Results stay exact.
+The RTL's own worst case, measured in unit simulation with the fill side
+taking every statistics bank one cycle in four, is
+``P * (61*N + 9300) + 28*N*dump + 32`` for ``N >= 4``, which is below the
+bound for every ``N`` up to 60. A solve takes 944 cycles and a quantization
+185, whatever the data.
 
 Structure
 ---------
