@@ -1114,6 +1114,25 @@ module ccalf_tb;
 
   // Core reset in mid-traffic
   int core_resets = 0;
+  int held_record_picture = -1;
+  localparam int HoldCycles = 200;
+
+  // Keeps hresetn low after the core reset, so that no record can reach the core
+  task automatic hold_record();
+    int raised;
+
+    raised = 0;
+    for (int i = 0; i < HoldCycles; i++) begin
+      tick();
+      if (smp_ready !== 1'b0 || res_valid !== 1'b0) raised++;
+    end
+    if (raised > 0)
+      fail($sformatf("smp_ready or res_valid high in %0d of %0d cycles after the core reset, before any record could cross",
+                     raised, HoldCycles));
+    htick();
+    hresetn = 1'b1;
+    $display("hresetn released %0d cycles after the core reset", HoldCycles);
+  endtask
 
   task automatic core_reset(int g);
     logic [31:0] status;
@@ -1139,11 +1158,17 @@ module ccalf_tb;
     // The next picture starts once no beat can be taken any more
     repeat (3) tick();
     core_reset_active = 1'b1;
-    pictures_allowed = g + 1;
+    if (g != held_record_picture) pictures_allowed = g + 1;
 
     repeat (16) htick();
     reg_read(12'h014, status);
     if (status[1] !== 1'b0) fail("STATUS.configured high while the core is in reset");
+    // Hold the record back on the hclk side
+    if (g == held_record_picture) begin
+      htick();
+      hresetn = 1'b0;
+      $display("hresetn asserted during core reset %0d", core_resets + 1);
+    end
     repeat (8) @(posedge clk);
     #(clk_high_ps * 0.3ps);
     rst_n = 1'b1;
@@ -1152,6 +1177,13 @@ module ccalf_tb;
     streaming_into_reset = 1'b0;
     core_resets++;
     receiver_after_reset();
+
+    // The registers are back at their defaults, so the picture is programmed again
+    if (g == held_record_picture) begin
+      hold_record();
+      wait_transfer_done();
+      program_picture(g);
+    end
     wait_transfer_done();
   endtask
 
@@ -1368,6 +1400,7 @@ module ccalf_tb;
         hresetn_picture = 4;
         cut_message_picture = 5;
         strays_before[6] = 5;
+        held_record_picture = 9;
       end
       "ahb": strays_after[0] = 9;
       "framing": begin
