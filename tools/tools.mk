@@ -20,3 +20,6 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV = eqcheck --config
 EQUIV_TEMPLATE = tools/eqcheck.yaml
 
+# Simulation in four states, netlists without their timing
+SIM = poppy sim --timescale 1ns/1ps --seed 1
+SIM_NETLIST = $(SIM) -nospecify
