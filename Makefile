@@ -10,16 +10,20 @@ BUILD := build/ccalf
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts "[join $$slow_libs] $$sram_lib"' | tclsh)
 FLOW_COMMON := flow/settings.tcl constraints/ccalf_func.sdc
+FLOW_SCENES := $(FLOW_COMMON) flow/scenes.tcl constraints/ccalf_shift.sdc
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place picture check-floorplan check-constraints equivalence ci-flow clean-flow FORCE
+.PHONY: synth floorplan pdn scan place cts route finish handoff picture check-floorplan check-constraints equivalence ci-flow clean-flow FORCE
 
 synth: $(BUILD)/ccalf.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.gds
 
 # Hash a stage's inputs, and touch the hash file only when the hash changes
 define hash_inputs
@@ -48,6 +52,11 @@ $(BUILD)/scan.sha256: $(BUILD)/pdn.odb FORCE
 $(BUILD)/place.sha256: $(BUILD)/scan.odb FORCE
 	$(call hash_inputs,$< flow/place.tcl flow/stitch.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
+$(BUILD)/cts.sha256: $(BUILD)/placed.odb FORCE
+	$(call hash_inputs,$< flow/cts.tcl $(FLOW_SCENES),$(PNR_VERSION))
+$(BUILD)/route.sha256: $(BUILD)/cts.odb FORCE
+	$(call hash_inputs,$< flow/route.tcl $(FLOW_SCENES),$(PNR_VERSION))
+
 $(BUILD)/%.odb: $(BUILD)/%.sha256
 	@echo "$*: running flow/$*.tcl"
 	@start=$$SECONDS; $(PNR) flow/$*.tcl 2>&1 | tee $(BUILD)/$*.log; \
@@ -57,6 +66,37 @@ $(BUILD)/placed.odb: $(BUILD)/place.sha256
 	@echo "place: running flow/place.tcl"
 	@start=$$SECONDS; $(PNR) flow/place.tcl 2>&1 | tee $(BUILD)/place.log; \
 	    echo "place: $$((SECONDS - start)) s" | tee -a $(BUILD)/times.txt
+
+# Final database, netlist and parasitics
+$(BUILD)/finish.sha256: $(BUILD)/route.odb FORCE
+	$(call hash_inputs,$< flow/finish.tcl $(FLOW_SCENES),$(PNR_VERSION))
+
+$(BUILD)/final.odb: $(BUILD)/finish.sha256
+	@echo "finish: running flow/finish.tcl"
+	@start=$$SECONDS; $(PNR) flow/finish.tcl 2>&1 | tee $(BUILD)/finish.log; \
+	    echo "finish: $$((SECONDS - start)) s" | tee -a $(BUILD)/times.txt
+
+# GDS of the final DEF with the kit's cells. The SRAM has no layout in the kit, so its cell stays empty
+# and is read as a black box.
+STREAM_LEFS = $(shell echo 'source flow/settings.tcl; puts "$$tech_lef [join $$cell_lefs] $$sram_lef"' | tclsh)
+STREAM_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
+	@start=$$SECONDS; klayout -zz -r flow/stream.py -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd design=$(BUILD)/final.def -rd top_name=ccalf -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" \
+	    -rd allow_empty='fakeram7_.*' -rd output=$@ 2>&1 | tee $(BUILD)/stream.log || { rm -f $@; exit 1; }; \
+	    echo "stream: $$((SECONDS - start)) s" | tee -a $(BUILD)/times.txt
+
+# Views for the top: abstract, Liberty at each corner in its own session, netlist, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp constraints/ccalf_func.sdc constraints/ccalf_shift.sdc $(HANDOFF)/
+	grep -v '^set_driving_cell' constraints/ccalf_func.sdc > $(HANDOFF)/ccalf_views.sdc
+	cp $(BUILD)/final.v $(HANDOFF)/ccalf.v
+	cp $(BUILD)/final.spef $(HANDOFF)/ccalf.spef
+	VIEW_CORNER=ss $(PNR) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_ss.log
+	VIEW_CORNER=ff $(PNR) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_ff.log
 
 # Picture of the placed design
 picture: $(BUILD)/placed.png
@@ -86,6 +126,38 @@ ci-flow: place
 	$(MAKE) check-constraints
 	$(MAKE) equivalence
 	$(MAKE) check-floorplan
+
+# Checks of the final layout that sign-off does not make: utilization, SLVT share and scan chains
+.PHONY: check-final scan-sim reset-x project-checks signoff
+check-final: $(BUILD)/final.odb
+	$(PNR) flow/check_final.tcl 2>&1 | tee $(BUILD)/check_final.log
+
+# Shift a pattern through every chain of the final netlist. The kit's combinational models are copied
+# once for each Vt, without the primitives that every file repeats.
+SCAN_DIR := $(BUILD)/scan
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+scan-sim: check-final
+	@for vt in L SL; do \
+	    cat $(CELL_MODELS)/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v \
+	        | awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' \
+	        | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $(SCAN_DIR)/cells_$$vt.v; \
+	done
+	$(SIM_NETLIST) -I $(SCAN_DIR) --top scan_shift_tb $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v \
+	    scripts/scan_cells.sv tests/models/fakeram7_256x256.sv $(BUILD)/final.v scripts/scan_shift_tb.sv \
+	    2>&1 | tee $(BUILD)/scan_sim.log
+
+# Control outputs of the RTL known two cycles after reset
+reset-x:
+	@mkdir -p $(BUILD)
+	$(SIM) --top reset_x_tb $(SOURCES) tests/models/fakeram7_256x256.sv tests/models/ICGx1_ASAP7_75t_L.sv \
+	    scripts/reset_x_tb.sv 2>&1 | tee $(BUILD)/reset_x.log
+
+project-checks: check-final scan-sim reset-x
+
+# Everything from the RTL to the GDS and the views, the whole sign-off, then the project's own checks
+signoff: handoff
+	status=0; signoff run signoff/ccalf.toml --record --out $(SIGNOFF_OUT)/full -j $(THREADS) || status=1; \
+	    $(MAKE) -k project-checks || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -16,8 +16,8 @@ define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Straps of each net every 30 um let a rail pair (28 ohm/um) fed from both ends drop about 6 mV at 5 W/mm2
-# of logic, under 1% of 0.7 V against the 3% limit, and cross every SRAM with a strap of each net.
+# Straps of each net every 15 um. At 30 um the rails between straps dropped 5.3% of VDD in the
+# central gap, and the drop goes with the square of the span. Every SRAM is crossed by a strap of each net.
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
 
 # Stack the rails to M9. pdngen's default via arrays break the V6 spacing rule and the M8 to M9

@@ -50,8 +50,10 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Power grid
-set strap_width 1.0
-set strap_pitch 30.0
+# Straps stay at 0.6 um, because the via stacks under a wider strap leave M7 pads over the
+# 640 nm width limit (M7.W.2). A 15 um pitch halves the rail span that set the first IR drop.
+set strap_width 0.6
+set strap_pitch 15.0
 set sram_strap_pitch 12.0
 
 # Scan
@@ -66,3 +68,25 @@ set grid_layers {M8 M9}
 # Placement
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ICG*}
 set place_density 0.65
+
+# Fast corner, for hold repair and the fast views
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+
+# Clock trees and repair
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_max_skew 30
+set cts_max_sink_slew 60
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+# M2 and M3 take most of the global router's overflow, at the SRAM pin edges, so more of them is kept for
+# pin access. Against a flat 0.25 the detailed route then closes in 6 rounds instead of 9.
+set route_adjustment {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
+set route_wns_limit -45
+set fill_cells {}
+foreach vt {L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${size}_ASAP7_75t_$vt }
+}
