@@ -63,12 +63,21 @@ module ccalf_result_out (
     else if (res_ready) res_valid <= 1'b0;
   end
 
+  // Clear the frame flags with the valid, so that no control output is unknown after reset
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (!rst_port_n) begin
+      res_first <= 1'b0;
+      res_last  <= 1'b0;
+    end else if (pop) begin
       res_first <= fifo[read_pointer].first;
       res_last  <= fifo[read_pointer].last;
-      res_data  <= fifo[read_pointer].data;
-      port_buf  <= fifo[read_pointer].buffer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      res_data <= fifo[read_pointer].data;
+      port_buf <= fifo[read_pointer].buffer;
     end
   end
 
