@@ -35,3 +35,21 @@ the standard-cell area without the SRAMs.
      - not run
      - not run
      - 12,192
+   * - ``signoff-first-pass``
+     - ``8170c1e``
+     - GDS, whole sign-off (FAIL)
+     - +40.7
+     - 0
+     - -101.5 (shift, SS)
+     - 0 short of tracks
+     - 1,337 (M7.W.2)
+     - 14,330
+   * - ``backend-first-pass``
+     - ``8170c1e``
+     - GDS, sign-off stopped before its verdict
+     - +35.5
+     - 0
+     - +4.0
+     - 0 short of tracks
+     - 1 router marker (M9)
+     - 14,469
