@@ -170,7 +170,7 @@ check [expr {[llength $unexpected] == 0}] "$scan_flops scan flops, plain flops o
 # on its nets and through the lockup latches
 proc next_scan_input {net} {
     set nets [list $net]
-    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 40 && [llength $nets]} {incr depth} {
         set further {}
         foreach net $nets {
             foreach term [$net getITerms] {
