@@ -53,3 +53,12 @@ the standard-cell area without the SRAMs.
      - 0 short of tracks
      - 1 router marker (M9)
      - 14,469
+   * - ``signoff-freeze``
+     - ``656cc82``
+     - GDS, whole sign-off (FAIL on drc only)
+     - +29.7
+     - 0
+     - +7.7
+     - 0 short of tracks
+     - 5,267 (M5.W.3)
+     - 14,484
