@@ -3,12 +3,22 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
+# Speed grade by lane count: release 1.0 is the 14-lane grade ccalf, and LANES=21 builds ccalf-l21
 LANES ?= 14
 THREADS ?= 8
-BUILD := build/ccalf
+GRADE := $(if $(filter 14,$(LANES)),ccalf,ccalf-l$(LANES))
+DESIGN_FILE := $(if $(filter 14,$(LANES)),design.json,design-l$(LANES).json)
+CONFIG := signoff/$(GRADE).toml
+COMMITTED_VIEWS := $(if $(filter 14,$(LANES)),handoff,handoff/$(GRADE))
+BUILD := build/$(GRADE)
 export BUILD_DIR := $(BUILD)
+export LANES
 
-SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(wildcard $(CONFIG)),)
+$(error LANES=$(LANES) has no sign-off configuration $(CONFIG))
+endif
+
+SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts "[join $$slow_libs] $$sram_lib"' | tclsh)
 FLOW_COMMON := flow/settings.tcl constraints/ccalf_func.sdc
 FLOW_SCENES := $(FLOW_COMMON) flow/scenes.tcl constraints/ccalf_shift.sdc
@@ -164,15 +174,21 @@ scan-sim: check-final
 # Control outputs of the RTL known two cycles after reset
 reset-x:
 	@mkdir -p $(BUILD)
-	$(SIM) --top reset_x_tb $(SOURCES) tests/models/fakeram7_256x256.sv tests/models/ICGx1_ASAP7_75t_L.sv \
+	$(SIM) --top reset_x_tb -D CCALF_LANES=$(LANES) $(SOURCES) tests/models/fakeram7_256x256.sv tests/models/ICGx1_ASAP7_75t_L.sv \
 	    scripts/reset_x_tb.sv 2>&1 | tee $(BUILD)/reset_x.log
 
 project-checks: check-final scan-sim reset-x check-views
 
-# Everything from the RTL to the GDS and the views, the whole sign-off, then the project's own checks
+# Everything from the RTL to the GDS and the views, the whole sign-off with its figures compared with
+# runs/signoff.csv, then the project's own checks
 signoff: handoff
-	status=0; signoff run signoff/ccalf.toml --record --out $(SIGNOFF_OUT)/full -j $(THREADS) || status=1; \
+	status=0; signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS) || status=1; \
 	    $(MAKE) -k project-checks || status=1; exit $$status
+
+# Write a whole sign-off's figures into runs/signoff.csv, after a change that is meant to move them
+.PHONY: record
+record: handoff
+	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/record -j $(THREADS)
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -181,21 +197,26 @@ FORCE:
 
 # Test command of the README: model tests, the bench with coverage and mutants, the flow through global
 # placement with its checks, and the early sign-off on the placed design
-SIGNOFF_OUT := build/signoff
+SIGNOFF_OUT := build/signoff/$(GRADE)
 .PHONY: ci model-tests function early
 
 model-tests:
 	python3 -m unittest discover -s model
 
 function:
-	signoff run signoff/ccalf.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(THREADS)
 
 early: $(BUILD)/placed.odb
-	signoff run signoff/ccalf.toml --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
+	signoff run $(CONFIG) --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 # Each step runs in a make of its own, and a failed step does not stop the later ones, so that every
 # step is counted. The last line is the count that CI reads.
-CI_STEPS := model-tests function ci-flow early
+CI_STEPS := model-tests function ci-flow early grade-bench
+
+# The 21-lane grade's lock, design and bench, on the sources alone
+.PHONY: grade-bench
+grade-bench:
+	signoff run signoff/ccalf-l21.toml --only lock,design,bench --out build/signoff/ccalf-l21/function -j $(THREADS)
 
 ci:
 	@failed=0; \

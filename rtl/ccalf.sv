@@ -1,9 +1,14 @@
 // CC-ALF statistics and decision block
 
+// Set the lane count of a speed grade by define, since sign-off elaborates the top with its defaults
+`ifndef CCALF_LANES
+`define CCALF_LANES 14
+`endif
+
 module ccalf
   import ccalf_pkg::*;
 #(
-  parameter int LANES = 14
+  parameter int LANES = `CCALF_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,
