@@ -135,3 +135,30 @@ settled in the specification before the RTL was written.
      - enable is in the record, resets to 0, is applied at picture starts,
        and a disabled block takes and discards whole pictures.
      - ``enable``
+
+21-lane grade
+-------------
+
+The plan of the 21-lane grade was read once against the requirements. The
+reading found two faults of low severity and no serious one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - The fit of a decision was stated as a width alone. At WIDTH 896,
+       PASSES 8 and 21 lanes, the 224-row last slice of a 4,320-row picture
+       lasts 100,352 cycles against a 14-CTU decision bound of 109,584
+       cycles, so ``smp_ready`` can fall once in every picture at a width
+       said to fit.
+     - low
+     - The thresholds are derived from ``T(N, P)`` and count the short last
+       slice and changes of geometry (specification, Decision time).
+     - ``short_slice`` (bit-exact, stall measured); the specification's
+       table of thresholds

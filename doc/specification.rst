@@ -39,10 +39,54 @@ products, which ``LANES`` multiply-accumulate lanes share.
 
 ``LANES`` is a parameter of the top module with these three legal values. In
 a sustained stream the block takes one beat (two positions) every
-``84/LANES`` cycles, within 1% over a slice. ``LANES`` is 14: the first
-synthesis gave the cell count nearest the planned 51,000 at that value
-(``runs/trial-synthesis.rst``). At 14 lanes the block carries 8K at 90
-pictures per second.
+``84/LANES`` cycles, within 1% over a slice. ``LANES`` is 14 in the released
+block, because the first synthesis gave the cell count nearest the planned
+51,000 at that value (``runs/trial-synthesis.rst``). At 14 lanes the block
+carries 8K at 90 pictures per second.
+
+Speed grades
+------------
+
+A second grade, ``ccalf-l21``, runs 21 lanes and carries the full 120
+pictures per second. It has the same RTL, ports, outline and limits as
+``ccalf``. The top's ``LANES`` takes its default from the define
+``CCALF_LANES`` (14 when it is not defined), because the sign-off elaborates
+the top with its defaults, and the 21-lane grade is built and simulated with
+``CCALF_LANES`` set to 21.
+
+Only ``ccalf_lanes`` reads ``LANES``. With 21 lanes it computes the 42
+products of a position in two cycles instead of three, and every other unit
+of the fill side follows the rate that the lanes set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 14 lanes
+     - 21 lanes
+   * - ``ccalf_sample_in``
+     - One beat every 6 cycles
+     - One beat every 4 cycles
+   * - ``ccalf_linebuf``
+     - One beat every 6 cycles
+     - One beat every 4 cycles
+   * - ``ccalf_window``
+     - One position every 3 cycles
+     - One position every 2 cycles
+   * - ``ccalf_lanes``
+     - 14 products per cycle
+     - 21 products per cycle
+   * - ``ccalf_flush``
+     - One 64-position segment every 192 cycles
+     - One 64-position segment every 128 cycles
+
+The line buffer admits at most one beat every second cycle, and every third
+after a band's last beat. It reads and writes a row word once every six
+beats and a target word once every five, so its SRAMs have room at both
+grades. The decision side runs at the same clock in both grades and keeps
+the bound of Decision time, while a slice lasts two thirds as long at 21
+lanes. The widths at which a decision fits are therefore derived again for
+each grade.
 
 Window
 ------
@@ -250,13 +294,79 @@ ports (the decision of slice ``s`` is counted from the acceptance of the beat
 that completes its input to the last beat of its message, which adds at most
 one band).
 
-The slice time is ``42/LANES`` cycles per chroma position, so
-``64 * WIDTH * 42/LANES`` cycles for a slice of 256 rows (``192 * WIDTH`` at 14
-lanes). With ``P = 8`` and the dump on, ``N = 2*ceil(WIDTH/128)`` and the
-bound fits one slice time from ``WIDTH = 576`` at 14 lanes (896 at 21, 1,216
-at 28). Below that width, or with shorter slices, a decision can outlast the
-next slice, and the sample stream waits for the busy buffer (interface page,
-Back-pressure). Results stay exact.
+A slice is decided while the next slice fills the other slice buffer. The
+slice after that needs the buffer of the decided slice, and when the decision
+is still running the sample stream waits for it (interface page,
+Back-pressure). Results stay exact, but the stream is no longer sustained.
+A decision fits when its bound is at most the time of the next slice. A
+slice of ``R`` luma rows lasts::
+
+    S(WIDTH, R) = (42/LANES) * (WIDTH/2) * (R/2)
+
+cycles. A slice of 256 rows therefore lasts ``192 * WIDTH`` cycles at 14
+lanes, ``128 * WIDTH`` at 21 and ``96 * WIDTH`` at 28, and one of 224 rows
+``168 * WIDTH``, ``112 * WIDTH`` and ``84 * WIDTH``.
+
+The worst case is ``P = 8`` with the dump on, where
+``T(N, 8) = 504*N + 102528``, and a slice of two CTU rows has
+``N = 2*ceil(WIDTH/128)``. Every slice of a picture but the last has 256
+rows. The last one has the remaining ``HEIGHT mod 256`` rows (256 when that
+is 0), and the decision of the slice before it must fit that shorter time.
+A 4,320-row picture ends with a slice of 224 rows. This table gives, for
+each grade, the smallest WIDTH (a multiple of 64) at which every decision of
+a picture fits, the shortest last slice that fits at any width, and the
+share of the 224-row last slice of a 3,840 x 4,320 picture that the bound
+``T(60, 8) = 132,768`` takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Slices of 256 rows only
+     - Last slice of 224 rows
+     - Shortest last slice
+     - Share at 3,840 x 4,320
+   * - 14
+     - 576
+     - 704
+     - 48 rows
+     - 0.21
+   * - 21
+     - 896
+     - 1,024
+     - 72 rows
+     - 0.31
+   * - 28
+     - 1,216
+     - 1,408
+     - 96 rows
+     - 0.41
+
+Every wider width fits too, up to 3,840. Near each threshold the margins
+are small. With a 224-row last slice at 21 lanes, WIDTH 960 (``N = 16``)
+gives 107,520 cycles against a bound of 110,592, and 1,024 gives 114,688.
+At 14 lanes, WIDTH 640 (``N = 10``) gives 107,520 cycles against 107,568 and
+misses by 48. The 576 of the 14-lane grade thus holds only for heights whose
+last slice has 256 rows. A 4,320-row picture needs 704, and a last slice
+shorter than 224 rows needs more.
+
+The shortest last slice is reached at the widest picture. At WIDTH 3,840
+(``N = 60``) the bound is 132,768 cycles, and at 21 lanes a slice lasts
+1,920 cycles per row, so a last slice of 72 rows (138,240 cycles) fits and
+one of 64 rows (122,880) does not. At each grade the shortest last slice of
+the table fits from WIDTH 3,712 up. The share is the bound over the 224-row
+slice at WIDTH 3,840, which lasts 645,120 cycles at 14 lanes, 430,080 at 21
+and 322,560 at 28.
+
+A change of geometry at a picture boundary follows the same rule. The last
+slice of picture ``n`` is decided while the first slice of picture ``n+1``
+fills, so its bound, with the ``N``, ``PASSES`` and dump of picture ``n``,
+is judged against that first slice, with the WIDTH of picture ``n+1`` and
+the smaller of its HEIGHT and 256 rows. A change to small pictures breaks
+the rule whatever the width of picture ``n``. For example, the last slice
+of a 1,024 x 480 picture has a bound of 110,592 cycles, while a 128 x 16
+picture after it lasts 1,024 cycles at 21 lanes, and the sample stream waits
+before the slice that follows.
 
 The RTL's own worst case, measured in unit simulation with the fill side
 taking every statistics bank one cycle in four, is
