@@ -115,10 +115,12 @@ handoff: $(BUILD)/final.gds
 	VIEW_CORNER=ff $(PNR) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_ff.log
 	sed -i '/generated-by:/d' $(HANDOFF)/ccalf.lef $(HANDOFF)/ccalf_ss.lib $(HANDOFF)/ccalf_ff.lib
 
-# Check the views of $(HANDOFF) from a top with two blocks, against the block's own timing of its ports
+# Check the views of $(HANDOFF) from a top with two blocks, against the block's own timing of its ports.
+# Another grade's abstract must also have release 1.0's outline, pins and supply shapes.
 .PHONY: check-views
 check-views:
-	python3 top/check_views.py --views $(HANDOFF) --out $(BUILD)/check_views --threads $(THREADS) 2>&1 \
+	python3 top/check_views.py --views $(HANDOFF) --out $(BUILD)/check_views --threads $(THREADS) \
+	    $(if $(filter-out 14,$(LANES)),--same-as handoff/ccalf.lef) 2>&1 \
 	    | tee $(BUILD)/check_views.log
 
 # Pictures of the placed and the routed design, with zooms on an SRAM pin edge and on the grid

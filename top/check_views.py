@@ -213,6 +213,25 @@ def check_lef(path, report):
     return macro
 
 
+def check_drop_in(macro, path, report):
+    report.note(f"comparing the abstract with {path}")
+    other = read_lef(path)
+    report.check(macro["size"] == other["size"], f"LEF size {macro['size']} equals {other['size']}")
+    pins = {name: pin for name, pin in macro["pins"].items() if pin["use"] in ("SIGNAL", "CLOCK")}
+    others = {name: pin for name, pin in other["pins"].items() if pin["use"] in ("SIGNAL", "CLOCK")}
+    report.check(pins.keys() == others.keys(),
+                 f"the same {len(others)} signal pins, only here {sorted(pins.keys() - others.keys())[:5]}, "
+                 f"only there {sorted(others.keys() - pins.keys())[:5]}")
+    moved = [name for name in sorted(pins.keys() & others.keys())
+             if sorted(pins[name]["rects"]) != sorted(others[name]["rects"])
+             or pins[name]["direction"] != others[name]["direction"]]
+    report.check(not moved, f"every signal pin has the same direction, layer and rectangles, differing: {moved[:5]}")
+    for name in ("VDD", "VSS"):
+        here, there = macro["pins"].get(name), other["pins"].get(name)
+        same = here is not None and there is not None and sorted(here["rects"]) == sorted(there["rects"])
+        report.check(same, f"{name} has the same {len(there['rects']) if there else 0} shapes")
+
+
 # Liberty
 
 class Group:
@@ -476,6 +495,7 @@ def main():
     parser.add_argument("--views", default="build/ccalf/handoff", help="folder of the views")
     parser.add_argument("--out", default="build/ccalf/check_views", help="folder for the sessions' files")
     parser.add_argument("--threads", type=int, default=4, help="threads of all sessions together")
+    parser.add_argument("--same-as", help="abstract of another grade whose outline and pins must be the same")
     arguments = parser.parse_args()
     views = (ROOT / arguments.views).resolve()
     out = (ROOT / arguments.out).resolve()
@@ -490,6 +510,8 @@ def main():
 
     # Abstract and timing views on their own
     macro = check_lef(views / "ccalf.lef", report)
+    if arguments.same_as:
+        check_drop_in(macro, ROOT / arguments.same_as, report)
     for corner in CORNERS:
         try:
             check_liberty(views / f"ccalf_{corner}.lib", corner, macro["pins"], report)
