@@ -133,6 +133,7 @@ $(BUILD)/routed.png: $(BUILD)/final.odb flow/picture.tcl
 # Checks of the placed design
 check-floorplan: $(BUILD)/placed.odb
 	$(PNR) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+	FREEZE_BASIS=1 CHECK_DB=$(BUILD)/scan.odb $(PNR) flow/check_floorplan.tcl 2>&1 | tee -a $(BUILD)/check_floorplan.log
 
 check-constraints: $(BUILD)/placed.odb
 	MODE=func $(PNR_STRICT) tools/check_constraints.tcl 2>&1 | tee $(BUILD)/check_func.log

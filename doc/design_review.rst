@@ -162,3 +162,14 @@ reading found two faults of low severity and no serious one.
        slice and changes of geometry (specification, Decision time).
      - ``short_slice`` (bit-exact, stall measured); the specification's
        table of thresholds
+   * - DR-16
+     - The grade's utilization was put at about 55% by scaling the SRAMs'
+       area with the cell count, which is not the basis of the 54% target.
+     - low
+     - Utilization is stated for both grades on the basis of the RTL freeze,
+       cells after the scan swap (taps left out) and the six SRAMs over the
+       frozen core of 51,449 um2. The 54% target was met by the outline at
+       the freeze (53.7%). The outline stays fixed, so each grade reports its
+       own figure on that basis and is not resized.
+     - ``make check-floorplan`` prints the figure: 56.1% at 14 lanes (71,289
+       cells, 12,101 um2) and 57.2% at 21 lanes (75,430 cells, 12,693 um2)

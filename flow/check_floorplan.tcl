@@ -23,6 +23,27 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
+# Report utilization on the basis of the RTL freeze from the scan database, cells after the scan swap
+# without taps, with the SRAMs. It is a figure of the grade and no check, since the outline stays fixed.
+if {[info exists ::env(FREEZE_BASIS)]} {
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![string match TAPCELL* [$master getName]]} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    puts [format "check: figure utilization on the freeze basis %.1f%% (%d cells of %.1f um2, SRAMs %.1f um2, core %.1f um2)" \
+        [expr {100 * ($cell_area + $macro_area) / $core_area}] $cells $cell_area $macro_area $core_area]
+    exit
+}
+
 # Utilization of cells, taps and macros over the core
 set cell_area 0.0
 set macro_area 0.0
