@@ -25,8 +25,33 @@ proc extract_and_report {label} {
 }
 lassign [extract_and_report "routed layout"] setup hold
 
-# Edit only where the extracted layout misses setup or the hold margin of the ECO
-if {$setup >= 0 && $hold >= $eco_hold_margin} {
+# Arrival of clk at each register, midway between early and late at SS, grouped by the cell that
+# drives its clock pin
+proc leaf_arrivals {} {
+    set leaves [dict create]
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set cell [get_property [get_property $pin instance] liberty_cell]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
+        with_output_to_variable text { report_arrival -scene ss_func -digits 3 $pin }
+        set head "(clk ^) r "
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            error "eco: no arrival of clk at [get_full_name $pin]"
+        }
+        set driver [get_full_name [get_property [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0] instance]]
+        dict lappend leaves $driver [expr {($early + $late) / 2}]
+    }
+    return $leaves
+}
+set leaves [leaf_arrivals]
+set arrivals [concat {*}[dict values $leaves]]
+set earliest [tcl::mathfunc::min {*}$arrivals]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set skew [expr {$latest - $earliest}]
+puts [format "eco: clk registers from %.1f to %.1f ps at SS, skew %.1f ps against %d ps" $earliest $latest $skew $clock_skew_target]
+
+# Edit only where the extracted layout misses setup, the hold margin of the ECO or the skew target
+if {$setup >= 0 && $hold >= $eco_hold_margin && $skew <= $clock_skew_target} {
     puts "eco: nothing to mend"
     write_db $build_dir/eco.odb
     exit
@@ -40,6 +65,22 @@ set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getMaster] }
 remove_fillers
 global_route -start_incremental
+
+# Speed up the leaves whose last register is late by one size of the tree's buffers. Smaller buffers on
+# the early leaves were tried, and they took load off the nets above, so that their neighbours came
+# earlier still.
+if {$skew > $clock_skew_target} {
+    set late_limit [expr {$earliest + $clock_skew_target - $clock_skew_guard}]
+    set upsized 0
+    dict for {leaf values} $leaves {
+        set size [lsearch -exact $cts_buffers [[[$block findInst $leaf] getMaster] getName]]
+        if {$size > 0 && [tcl::mathfunc::max {*}$values] > $late_limit} {
+            replace_cell $leaf [lindex $cts_buffers [expr {$size - 1}]]
+            incr upsized
+        }
+    }
+    puts "eco: $upsized leaf buffers with a register later than [format %.1f $late_limit] ps upsized"
+}
 if {$setup < 0} { repair_timing -setup -setup_margin 0 }
 
 set hold_cell [get_lib_cells */$eco_hold_cell]

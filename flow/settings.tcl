@@ -98,6 +98,11 @@ set cts_hold_margin 0
 set hold_margin 6
 set eco_hold_margin 2
 set eco_hold_cell BUFx2_ASAP7_75t_L
+# The tree builder balances clk on estimated wires, and the extracted skew came out up to 10 ps wider.
+# Where it exceeds the specification's 30 ps, the ECO stage upsizes the leaf buffers of the latest
+# registers, aiming 2 ps inside the target.
+set clock_skew_target 30
+set clock_skew_guard 2
 set sram_clock_lead 60
 set sram_branch_step 50
 set sram_lead_tolerance 20
