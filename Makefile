@@ -130,6 +130,12 @@ $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
 $(BUILD)/routed.png: $(BUILD)/final.odb flow/picture.tcl
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/picture.log
 
+# Cells of the final layout coloured by unit, with the SRAMs and the crossing-bus stages, without wires
+.PHONY: picture-units
+picture-units: $(BUILD)/units.png
+$(BUILD)/units.png: $(BUILD)/final.odb flow/picture_units.py
+	klayout -zz -r flow/picture_units.py -rd design=$(BUILD)/final.def -rd lefs="$(STREAM_LEFS)" -rd output=$@
+
 # Checks of the placed design
 check-floorplan: $(BUILD)/placed.odb
 	$(PNR) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
