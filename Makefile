@@ -155,6 +155,23 @@ equivalence: $(BUILD)/placed.odb
 	sed "s|@LIBERTY@|$(shell echo $(KIT_LIBS) | sed 's/ /, /g')|" $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) job.yaml 2>&1 | tee $(CURDIR)/$(BUILD)/equivalence.log
 
+# Equivalence of the final netlist, with its clock trees and hold buffers, with the RTL. The scan outputs
+# become plain wires in a copy of the netlist.
+EQUIV_FINAL_DIR = $(realpath $(BUILD))/equivalence_final
+.PHONY: equivalence-final
+equivalence-final: $(BUILD)/final.odb
+	@rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	$(REFERENCE) $(foreach lib,$(KIT_LIBS),--lib $(lib)) -o $(EQUIV_FINAL_DIR)/in/ref.v $(SOURCES) 2>&1 \
+	    | tee $(EQUIV_FINAL_DIR)/reference.log
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \(\[[0-9]*:0\] \)\{0,1\}scan_out;/ wire \1scan_out;/' \
+	    $(BUILD)/final.v > $(EQUIV_FINAL_DIR)/in/net.v
+	@if grep -q '^ *\(output .*\)\{0,1\}scan_out[,;)]' $(EQUIV_FINAL_DIR)/in/net.v; then \
+	    echo "equivalence-final: scan_out is still a port of in/net.v"; exit 1; fi
+	cp -r $(BUILD)/stages $(EQUIV_FINAL_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(shell echo $(KIT_LIBS) | sed 's/ /, /g')|" -e "s|@THREADS@|$(THREADS)|" \
+	    tools/equivalence_final.yaml > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $(EQUIV_FINAL_DIR) && $(EQUIV) job.yaml 2>&1 | tee $(EQUIV_FINAL_DIR)/equivalence.log
+
 # Synthesis through global placement, then the constraints, the equivalence and the floorplan
 ci-flow: place
 	$(MAKE) check-constraints
