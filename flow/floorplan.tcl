@@ -118,5 +118,30 @@ puts [format "floorplan: crossing bus pins from y %.3f to %.3f um, %.3f um apart
 set_io_pin_constraint -region bottom:* -pin_names [get_ports {clk hclk rst_n hresetn res_* ahb_* scan_*}]
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
 
+# Move every signal pin to its rectangle in release 1.0's abstract, for a grade that replaces it
+if {$pins_from ne ""} {
+    set file [open $pins_from]
+    set pin ""
+    set moved 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin [expr {[$block findBTerm $name] ne "NULL" && $name ni {VDD VSS} ? $name : ""}]
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+            set pin ""
+        } elseif {$pin ne ""} {
+            regexp {^\s*LAYER\s+(\S+)} $line -> layer
+            if {![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} continue
+            place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+                -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+            incr moved
+            set pin ""
+        }
+    }
+    close $file
+    set ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] { $bterm getName }] {^(VDD|VSS)$}]]
+    if {$moved != $ports} { error "floorplan: $moved pins found in $pins_from for $ports signal ports" }
+    puts "floorplan: $moved pins placed as in $pins_from"
+}
+
 write_db $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def

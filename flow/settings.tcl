@@ -29,6 +29,10 @@ set shift_sdc constraints/ccalf_shift.sdc
 set build_dir build/ccalf
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 
+# Speed grade by lane count: 14 is release 1.0, and every other grade replaces it in the same outline
+set lanes 14
+if {[info exists ::env(LANES)]} { set lanes $::env(LANES) }
+
 # Synthesis
 # DFFHQx4 and the negative-edge flops have no scan twin in the kit, and the scan flops and clock gates
 # come in by hand only. The fractional sizes are left out to ease congestion.
@@ -54,6 +58,9 @@ set pin_layers_h M4
 set pin_layers_v M5
 set bus_pin_tracks 6
 set bus_stage_columns {0.333 0.667}
+# The I/O placer set release 1.0's pins from its netlist, and it would move them for another netlist.
+# Another grade takes every pin's layer and rectangle from release 1.0's abstract instead.
+set pins_from [dict get {14 {} 21 handoff/ccalf.lef} $lanes]
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
