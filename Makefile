@@ -267,10 +267,10 @@ report-hold: $(BUILD)/$(REPORT_STAGE).odb
 report-clocks: $(BUILD)/$(REPORT_STAGE).odb
 	STAGE=$(REPORT_STAGE) $(REPORT_WIRES) $(PNR) flow/report_clocks.tcl 2>&1 | tee $(BUILD)/report_clocks_$(REPORT_STAGE).log
 
-# Unit placement and crossing-bus segments of one stage, and setup by path class of the final layout
+# Unit placement and crossing-bus segments of one stage, and setup by path class of the placed or final layout
 .PHONY: report-units report-setup
 report-units: $(BUILD)/$(REPORT_STAGE).odb
 	STAGE=$(REPORT_STAGE) $(PNR) flow/report_units.tcl 2>&1 | tee $(BUILD)/report_units_$(REPORT_STAGE).log
 
-report-setup: $(BUILD)/final.odb
-	$(PNR) flow/report_setup.tcl 2>&1 | tee $(BUILD)/report_setup.log
+report-setup: $(BUILD)/$(REPORT_STAGE).odb
+	STAGE=$(REPORT_STAGE) $(PNR) flow/report_setup.tcl 2>&1 | tee $(BUILD)/report_setup_$(REPORT_STAGE).log
