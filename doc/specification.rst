@@ -54,6 +54,13 @@ pictures per second. It has the same RTL, ports, outline and limits as
 the top with its defaults, and the 21-lane grade is built and simulated with
 ``CCALF_LANES`` set to 21.
 
+The 21-lane grade replaces release 1.0 in the chip's floorplan without a
+change there. It keeps the frozen outline, the SRAM places, the grid and the
+crossing-bus pins, and every other pin takes the layer and rectangle that
+release 1.0's abstract gives it (``handoff/ccalf.lef``), because the I/O
+placer would choose other places for another netlist. Only the Liberty views
+and the layout inside the block differ.
+
 Only ``ccalf_lanes`` reads ``LANES``. With 21 lanes it computes the 42
 products of a position in two cycles instead of three, and every other unit
 of the fill side follows the rate that the lanes set.
