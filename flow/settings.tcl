@@ -84,9 +84,11 @@ set grid_layers {M8 M9}
 # Placement
 # Cells fill about 45% of the rows that the SRAMs leave free. A target density of 0.65 packed the logic
 # into the middle of the band and left its west and east ends empty, and the global routes then
-# overflowed 90 edges over the decision logic; at 0.45 they overflowed about 20.
+# overflowed 90 edges over the decision logic; at 0.45 they overflowed about 20. The 21-lane grade has
+# 4% more cells, and with release 1.0's pins its decision logic overflowed 104 edges at 0.45 and 28 at
+# 0.42, with 11 ps more setup slack.
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ICG*}
-set place_density 0.45
+set place_density [dict get {14 0.45 21 0.42} $lanes]
 
 # Fast corner, for hold repair and the fast views
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
