@@ -25,33 +25,41 @@ proc extract_and_report {label} {
 }
 lassign [extract_and_report "routed layout"] setup hold
 
-# Arrival of clk at each register, midway between early and late at SS, grouped by the cell that
-# drives its clock pin
-proc leaf_arrivals {} {
+# Arrival of a clock at a pin, midway between early and late at SS
+proc clock_arrival {clock pin} {
+    with_output_to_variable text { report_arrival -scene ss_func -digits 3 $pin }
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "eco: no arrival of $clock at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Arrivals of a clock at its registers, grouped by the cell that drives each clock pin
+proc leaf_arrivals {clock} {
     set leaves [dict create]
-    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [get_property [get_property $pin instance] liberty_cell]
         if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
-        with_output_to_variable text { report_arrival -scene ss_func -digits 3 $pin }
-        set head "(clk ^) r "
-        set at [string first $head $text]
-        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-            error "eco: no arrival of clk at [get_full_name $pin]"
-        }
         set driver [get_full_name [get_property [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0] instance]]
-        dict lappend leaves $driver [expr {($early + $late) / 2}]
+        dict lappend leaves $driver [clock_arrival $clock $pin]
     }
     return $leaves
 }
-set leaves [leaf_arrivals]
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+set leaves [leaf_arrivals clk]
 set arrivals [concat {*}[dict values $leaves]]
 set earliest [tcl::mathfunc::min {*}$arrivals]
 set latest [tcl::mathfunc::max {*}$arrivals]
 set skew [expr {$latest - $earliest}]
 puts [format "eco: clk registers from %.1f to %.1f ps at SS, skew %.1f ps against %d ps" $earliest $latest $skew $clock_skew_target]
+set hclk_offset [expr {[mean [concat {*}[dict values [leaf_arrivals hclk]]]] - [mean $arrivals]}]
+puts [format "eco: hclk registers %+.1f ps against the clk registers at SS, within %d ps aimed" $hclk_offset $hclk_offset_target]
+if {$hclk_offset < -$hclk_offset_target} { error "eco: hclk registers early beyond the target, which this stage does not mend" }
 
-# Edit only where the extracted layout misses setup, the hold margin of the ECO or the skew target
-if {$setup >= 0 && $hold >= $eco_hold_margin && $skew <= $clock_skew_target} {
+# Edit only where the extracted layout misses setup, the hold margin of the ECO or a clock target
+if {$setup >= 0 && $hold >= $eco_hold_margin && $skew <= $clock_skew_target && $hclk_offset <= $hclk_offset_target} {
     puts "eco: nothing to mend"
     write_db $build_dir/eco.odb
     exit
@@ -80,6 +88,31 @@ if {$skew > $clock_skew_target} {
         }
     }
     puts "eco: $upsized leaf buffers with a register later than [format %.1f $late_limit] ps upsized"
+}
+
+# Take delay buffers off the port end of the hclk chain while its registers are late beyond the target.
+# The chain's last buffer drives the one before it, and that one goes back onto the port's net.
+set hclk_late [expr {$hclk_offset > $hclk_offset_target}]
+set port_net [[$block findBTerm hclk] getNet]
+set chain [lsort -integer [lmap inst [$block getInsts] {
+    if {![regexp {^hclk_delay_([0-9]+)$} [$inst getName] -> index]} continue
+    set index
+}]]
+while {$hclk_offset > $hclk_offset_target - $clock_skew_guard && [llength $chain] > 1 && $hclk_late} {
+    set last [$block findInst hclk_delay_[lindex $chain end]]
+    set next [$block findInst hclk_delay_[lindex $chain end-1]]
+    set step [expr {[clock_arrival hclk [get_pins [$next getName]/A]] - [clock_arrival hclk [get_pins [$last getName]/A]]}]
+    if {$step <= 0} { error "eco: hclk_delay_[lindex $chain end] does not delay hclk" }
+    set inner [[$last findITerm Y] getNet]
+    [$next findITerm A] disconnect
+    [$next findITerm A] connect $port_net
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $inner
+    set hclk_offset [expr {$hclk_offset - $step}]
+    puts [format "eco: hclk_delay_%d taken off the chain, hclk registers now about %+.1f ps" [lindex $chain end] $hclk_offset]
+    set chain [lrange $chain 0 end-1]
+    set wire [$port_net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 if {$setup < 0} { repair_timing -setup -setup_margin 0 }
 

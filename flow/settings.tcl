@@ -112,6 +112,9 @@ set eco_hold_cell BUFx2_ASAP7_75t_L
 # registers, aiming 2 ps inside the target.
 set clock_skew_target 30
 set clock_skew_guard 2
+# The hclk chain is set on estimated wires too, and the clk tree came out about 13 ps faster once
+# extracted. Where the hclk registers are then late beyond 15 ps, the ECO stage shortens the chain.
+set hclk_offset_target 15
 set sram_clock_lead 60
 set sram_branch_step 50
 set sram_lead_tolerance 20
