@@ -544,6 +544,16 @@ their read data has over 400 ps to spare, so each SRAM is clocked early by a
 branch of its own from the root of ``clk``, with buffers at most 50 um apart.
 Clocked with the registers, the SRAM inputs took about 5,500 hold buffers.
 
+The tree builder and the ``hclk`` delay chain work on wires estimated from
+placement, and the extracted ``clk`` tree comes out about 13 ps faster, with
+a wider spread. The ECO stage therefore measures both targets again on the
+extracted routed layout. Where the skew of ``clk`` exceeds 30 ps it upsizes
+the leaf buffer of each register later than 28 ps after the earliest one,
+and where the ``hclk`` registers are more than 15 ps late it takes delay
+buffers off the chain until they are within 13 ps. Release 1.0's layout
+needed neither. The 21-lane layout needed the second (one buffer, +19.2 to
++5.5 ps).
+
 Scan
 ----
 
