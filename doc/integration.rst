@@ -65,6 +65,28 @@ for byte, and a GDS whose shapes and cells KLayout's layout
 comparison found identical. The GDS digest differs between builds, because
 a GDS records the time at which it was written.
 
+Those of the 21-lane grade's layout, in ``build/ccalf-l21/``, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size
+     - SHA-256
+   * - ``final.gds``, top cell ``ccalf``, 208 cells
+     - 132,333,686 bytes
+     - ``ec5ff08821e376e6cd4a6338cef1d224cb9863d748765bd20bd7ba865f92ab5b``
+   * - ``handoff/ccalf.v``
+     - 11,233,362 bytes
+     - ``b8526a301b0aabac195ed892a1422da9c0848763d73859d040b7886b027ccce6``
+   * - ``final.def``
+     - 117,112,488 bytes
+     - ``842ed61fe08d02886c474dbc55b7fdffc4c1597d19d591e8a4592dd67c6bd040``
+
+A fresh clone of commit ``fc79873`` rebuilt both grades from the RTL with an
+empty build folder, and gave these DEF and netlist digests for both, byte for
+byte.
+
 The GDS holds the kit's layers as its platform maps them (layer/datatype):
 well 1/0, fin 2/0, gate 7/0, gate cut 10/0, active 11/0, the selects 12/0
 and 13/0, LIG 16/0, LISD 17/0, SDT 88/0, the SLVT and LVT marks 97/0 and
@@ -79,6 +101,48 @@ loaded, because a second corner in the same session lends its clock-to-output
 times to the first and hides hold misses at the top. The views are extracted
 from ``ccalf_views.sdc``, since a driving cell on the clock port would be
 counted into every arc. They describe the functional mode only.
+
+Speed grades
+------------
+
+The block comes in two grades with the same top module, ports, outline,
+pins, layers, grid, clocks, modes and budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``ccalf``, 14 lanes
+     - ``ccalf-l21``, 21 lanes
+   * - Rate at 1.125 GHz
+     - 375 M chroma positions/s, 8K at 90 pictures/s
+     - 562 M chroma positions/s, 8K at 120 pictures/s
+   * - Build
+     - ``make handoff``, in ``build/ccalf/``
+     - ``make LANES=21 handoff``, in ``build/ccalf-l21/``
+   * - Abstract
+     - ``handoff/ccalf.lef``
+     - ``handoff/ccalf-l21/ccalf.lef``, identical byte for byte
+   * - Timing
+     - ``handoff/ccalf_ss.lib``, ``handoff/ccalf_ff.lib``
+     - ``handoff/ccalf-l21/ccalf_ss.lib``, ``handoff/ccalf-l21/ccalf_ff.lib``
+   * - View constraints
+     - ``handoff/ccalf_views.sdc``
+     - ``handoff/ccalf-l21/ccalf_views.sdc``, identical
+   * - Netlist, parasitics, GDS
+     - build products of ``build/ccalf/``
+     - build products of ``build/ccalf-l21/``
+   * - Power at the workload, IR drop
+     - 88.5 mW; 1.05% ``VDD``, 1.21% ``VSS``
+     - 93.7 mW; 1.17% VDD, 1.46% VSS
+
+To take the faster grade you change nothing in the floorplan, the pin
+assignment, the grid connection or the constraints. You take its Liberty
+views, netlist, parasitics and GDS, its clock latency for the balance of
+your registers (`Clock-tree latency`_), its scan chain lengths for the
+patterns (`Scan`_), and its power for your grid analysis. The rest of this
+page gives the 14-lane grade's figures, and the 21-lane grade's where they
+differ.
 
 Pins and edges
 --------------
@@ -246,6 +310,11 @@ clock arrival at the block's registers, counted from its clock pin:
      - 187.3 ps
      - 156.1 ps
 
+In the 21-lane grade the means are 240.2 ps for ``clk`` and 245.7 ps for
+``hclk`` at SS, and 157.0 ps and 153.8 ps at FF (``make LANES=21
+report-clocks``), and its views give 145.7 to 250.2 ps for ``clk`` and 230.1
+to 247.1 ps for ``hclk`` at SS, 101.5 to 166.7 ps and 145.5 to 156.0 ps at FF.
+
 The two trees arrive together by design, since both clocks share their edges
 in the shift mode. The skew inside the block is 28.7 ps. The six SRAMs are
 clocked about 67 ps (SS) ahead of the registers, on branches of their own.
@@ -308,6 +377,10 @@ of 728 delivers it unchanged. In the release layout the inverting chains are
 layout passed through all 24 chains. Once the clock trees are built, each
 chain is ordered by the leaf buffers of the tree, so its order is not that of
 a plain walk across the block.
+
+The 21-lane grade has 18,038 scan flops in chains of 751 or 752, and its
+inverting chains are 0, 2, 4, 7, 9, 12, 14, 16, 19 and 21. Its lockup
+latches are at the same two places.
 
 The two stages of the ``rst_n`` synchronizer
 (``u_reset_tree.u_reset_sync``) are left out of the chains. They need an
@@ -374,6 +447,13 @@ block were:
 The largest differences are on ``ahb_hrdata``, where the view is the
 pessimistic side.
 
+For the 21-lane grade, ``make LANES=21 check-views`` also compares its
+abstract with release 1.0's: the outline, every signal pin's direction,
+layer and rectangles, and the ``VDD`` and ``VSS`` shapes. It passed (44
+checks). The pair's worst slack was 53.9 ps for setup and 29.3 ps for hold at
+SS, and 208.7 ps and 7.3 ps at FF, and the largest difference between the
+views and the block was 9.2 ps (``ahb_hrdata[1]``, SS setup).
+
 Caveats
 -------
 
@@ -387,3 +467,13 @@ Caveats
   capacity that the layer adjustments leave (none short of real tracks).
 * The views are of the functional mode. Scan shift is timed in the block
   only, with 1.0 ns outside each port.
+* The sign-off's comparison of the RTL with the synthesized netlist is not
+  a full proof: 186 of 54,382 compare points, bits of the partial products
+  of the solver's multiplier (``u_decide.u_solver.m1_part``), rest on 20,000
+  random cycles. The project's own equivalence job on the final netlist
+  (``make equivalence-final``) proves the block's outputs and SRAM input pins
+  equal to the RTL with ``scan_en`` at 0, its checker accepting the proof, in
+  both grades. It leaves the registers free, so those bits are proved only
+  through the outputs and SRAM writes that they feed. In a trial with one
+  of them tied high, the job ended undecided after 25 minutes, which it
+  counts as a failure, and found no counterexample.

@@ -128,3 +128,96 @@ leave. Area is the standard-cell area without the SRAMs.
      - 61 edges
      - 0 beyond the stock rules
      - 13,186
+   * - ``drc-seeds`` (release 1.0)
+     - ``4a7bb7d`` layout, seeds 1 to 4 (``drc-seeds.rst``)
+     - DRC only, 331 of 580 windows with the sign-off's own draw
+     - 
+     - 
+     - 
+     - 
+     - 0 beyond the stock rules
+     - 13,186
+   * - ``release-1.1-ccalf``
+     - ``49ddf05``
+     - whole sign-off with ``--release`` of release 1.0's layout
+       (``release-1.1.rst``)
+     - +61.2
+     - 0
+     - +4.3
+     - 61 edges
+     - 0 beyond the stock rules
+     - 13,186
+   * - ``l21-layout-1``
+     - ``ec6a39d``, 21 lanes
+     - routed and extracted (``grade-l21-closure.rst``)
+     - +63.7 (flow)
+     - 0
+     - +5.0 (flow)
+     - 18 edges
+     - 0 router markers
+     - 14,046
+   * - ``l21-layout-2``
+     - ``2a32256``, 21 lanes, release 1.0's pins
+     - routed and extracted
+     - +26.5 (flow)
+     - 0
+     - +2.0 (flow, 4 ECO buffers)
+     - 104 edges
+     - 0 router markers
+     - 13,933
+   * - ``l21-density-0.40``
+     - ``7c73640`` with a density of 0.40
+     - routed and extracted
+     - +40.3 (flow)
+     - 0
+     - +5.0 (flow)
+     - 76 edges
+     - 0 router markers
+     - 13,995
+   * - ``l21-layout-3``
+     - ``567ac03``, density 0.42, ``hclk`` chain shortened by the ECO
+     - routed and extracted
+     - +37.2 (flow)
+     - 0
+     - +6.6 (flow)
+     - 28 edges
+     - 0 router markers
+     - 13,977
+   * - ``grade-l21-signoff``
+     - ``f71e090`` (layout of ``567ac03``)
+     - GDS, whole sign-off with ``--record`` (``grade-l21-signoff.rst``)
+     - +34.1
+     - 0
+     - +7.2
+     - 28 edges
+     - 0 beyond the stock rules
+     - 13,835
+   * - ``drc-seeds`` (21 lanes)
+     - layout of ``567ac03``, seeds 1 to 4 (``drc-seeds.rst``)
+     - DRC only, 339 of 580 windows with the sign-off's own draw
+     - 
+     - 
+     - 
+     - 
+     - 0 beyond the stock rules
+     - 13,835
+   * - ``fresh-clone``
+     - ``fc79873``, both grades
+     - GDS from an empty build folder; DEF and netlist equal to the signed
+       layouts byte for byte (``release-1.1.rst``)
+     - 
+     - 
+     - 
+     - 61 and 28 edges
+     - 
+     - 13,186 and 13,835
+   * - ``release-1.1-l21``
+     - ``809c0c5``
+     - whole sign-off with ``--release`` of the 21-lane layout
+       (``release-1.1.rst``)
+     - +34.1
+     - 0
+     - +7.2
+     - 28 edges
+     - 0 beyond the stock rules
+     - 13,835
