@@ -108,6 +108,14 @@ late beyond the target (commit ``567ac03``).
 Final layout
 ------------
 
+.. image:: ccalf-l21-units.png
+   :width: 560
+
+The picture (``make LANES=21 picture-units``) shows the final layout's cells
+by unit: against release 1.0's, the lanes and the flush register take more of
+the west half, and the decision logic spreads over the whole south-east at
+the lower density.
+
 Layout 3 with the ``hclk`` chain shortened by the ECO stage is the grade's
 layout (commits ``567ac03`` and ``f71e090``). Its setup by path class, the
 worst path of each class at placement with ideal clocks and on the final
