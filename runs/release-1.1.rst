@@ -73,3 +73,13 @@ signed layouts byte for byte::
 The 14-lane digests are release 1.0's. The commits after ``fc79873`` change
 records and documents only. The whole sign-off and the project's checks were
 not run again on the clone's build, since it reads the same files.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit ``809c0c5`` with an empty home
+folder, on an otherwise idle machine: 5 of 5 steps passed (model tests, the
+function checks of ``ccalf``, the flow through placement with its checks, the
+early sign-off, and the 21-lane grade's lock, design and bench) in 653 s. A
+clone that lies outside the project's usual place has no lock folder beside
+it, and the lock check then reads N/A. Later commits change documents only.
