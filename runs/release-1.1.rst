@@ -80,6 +80,5 @@ CI
 ``.ci/run`` on a clean clone of commit ``809c0c5`` with an empty home
 folder, on an otherwise idle machine: 5 of 5 steps passed (model tests, the
 function checks of ``ccalf``, the flow through placement with its checks, the
-early sign-off, and the 21-lane grade's lock, design and bench) in 653 s. A
-clone that lies outside the project's usual place has no lock folder beside
-it, and the lock check then reads N/A. Later commits change documents only.
+early sign-off, and the 21-lane grade's lock, design and bench) in 653 s.
+Later commits change documents only.
