@@ -109,6 +109,8 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 	    echo "stream: $$((SECONDS - start)) s" | tee -a $(BUILD)/times.txt
 
 # Views for the top: abstract, Liberty at each corner in its own session, netlist, parasitics and constraints.
+# Each Liberty file's setup and hold arcs are then raised where the path search finds a longer path than
+# the view writer did.
 # The abstract and the Liberty files lose the line that names the tool that wrote them, so that the copies
 # committed under handoff/ can be compared with each new build.
 HANDOFF := $(BUILD)/handoff
@@ -118,9 +120,12 @@ handoff: $(BUILD)/final.gds
 	grep -v '^set_driving_cell' constraints/ccalf_func.sdc > $(HANDOFF)/ccalf_views.sdc
 	cp $(BUILD)/final.v $(HANDOFF)/ccalf.v
 	cp $(BUILD)/final.spef $(HANDOFF)/ccalf.spef
+	rm -f $(BUILD)/view_margins_ss.tsv $(BUILD)/view_margins_ff.tsv
 	VIEW_CORNER=ss $(PNR) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_ss.log
 	VIEW_CORNER=ff $(PNR) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_ff.log
 	sed -i '/generated-by:/d' $(HANDOFF)/ccalf.lef $(HANDOFF)/ccalf_ss.lib $(HANDOFF)/ccalf_ff.lib
+	python3 scripts/view_arcs.py --liberty $(HANDOFF)/ccalf_ss.lib --margins $(BUILD)/view_margins_ss.tsv
+	python3 scripts/view_arcs.py --liberty $(HANDOFF)/ccalf_ff.lib --margins $(BUILD)/view_margins_ff.tsv
 
 # Check the views of $(HANDOFF) from a top with two blocks, against the block's own timing of its ports.
 # Another grade's abstract must also have release 1.0's outline, pins and supply shapes.

@@ -25,3 +25,41 @@ if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/ccalf.lef
     puts "handoff: wrote $out_dir/ccalf.lef"
 }
+
+# The view writer does not follow the kit full adder's arc from CON to SN, so an input whose worst path
+# takes that arc gets too small a setup margin. Measure every input's margins with the path search, under
+# the writer's conditions (no port delays, no uncertainty, no bound on the reset wire, each clock alone),
+# for a script to compare.
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk hclk}} { lappend data_inputs $port }
+}
+set_clock_uncertainty 0 [all_clocks]
+unset_path_exceptions -from [get_ports rst_n]
+set margins [open $build_dir/view_margins_$corner.tsv w]
+puts $margins "port\tclock\tsetup_rise\tsetup_fall\thold_rise\thold_fall"
+foreach clock {clk hclk} other {hclk clk} {
+
+    # Launch every input from this clock's edge with no delay, and leave out the other clock's registers
+    foreach any {clk hclk} { unset_input_delay -clock $any $data_inputs }
+    set_input_delay 0 -clock $clock $data_inputs
+    set_false_path -from [get_clocks $clock] -to [get_clocks $other]
+    set period [get_property [get_clocks $clock] period]
+
+    # Turn each port's worst slacks into the margins of a setup and a hold check at its pin
+    foreach port $data_inputs {
+        set row [list [get_full_name $port] $clock]
+        foreach property {slack_max_rise slack_max_fall} {
+            set slack [get_property $port $property]
+            lappend row [expr {[string is double -strict $slack] && abs($slack) < 1e20 ? $period - $slack : "none"}]
+        }
+        foreach property {slack_min_rise slack_min_fall} {
+            set slack [get_property $port $property]
+            lappend row [expr {[string is double -strict $slack] && abs($slack) < 1e20 ? -$slack : "none"}]
+        }
+        puts $margins [join $row \t]
+    }
+    unset_path_exceptions -from [get_clocks $clock] -to [get_clocks $other]
+}
+close $margins
+puts "handoff: wrote $build_dir/view_margins_$corner.tsv"
