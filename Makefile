@@ -245,9 +245,9 @@ enable-flops:
 	python3 scripts/enable_flops.py --lanes $(LANES) --list 2>&1 | tee $(BUILD)/enable_flops.txt
 
 # Everything from the RTL to the GDS and the views, the whole sign-off with its figures compared with
-# runs/signoff.csv, then the project's own checks
+# runs/signoff.csv, then the project's own checks. RELEASE=1 applies the release bars.
 signoff: handoff
-	status=0; signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(THREADS) || status=1; \
+	status=0; signoff run $(CONFIG) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/full -j $(THREADS) || status=1; \
 	    $(MAKE) -k project-checks || status=1; exit $$status
 
 # Write a whole sign-off's figures into runs/signoff.csv, after a change that is meant to move them
