@@ -69,7 +69,8 @@
       "+test=framing",
       "+test=enable",
       "+test=smoke",
-      "+test=tie"
+      "+test=tie",
+      "+test=lambda"
     ],
     "timescale": "1ns/1ps"
   },
