@@ -12,8 +12,9 @@ import stimulus  # noqa: E402
 
 # Clearing bit 11 of LAMBDA lowers every rate term by 2^21 per rate bit. A CTU changes its choice only
 # where its distortion gap to a candidate with more rate bits lies between the two rate-term
-# differences, and in natural pictures of 16 rows most such gaps sit below LAMBDA 0x1000. One pass
-# keeps the pass 1 candidates of both values the same, so the gap is read directly off one CTU.
+# differences. In natural pictures of 16 and 32 rows such a CTU mostly switches below LAMBDA 0x2000,
+# so few seeds qualify. One pass keeps the candidates of both values the same, so the gap can be read
+# off one CTU.
 LAMBDA = 0x3840
 FAULT = LAMBDA & ~(1 << 11)
 HEIGHT = 16
@@ -27,7 +28,7 @@ def rate_term(lam, index, count):
 
 
 def split_ctus(stats):
-    """Per component, the CTUs of pass 1 whose choice differs between LAMBDA and FAULT."""
+    """CTUs of both components whose pass 1 choice differs between LAMBDA and FAULT."""
     found = []
     for component in (0, 1):
         component_stats = model.component_statistics(stats, component)
@@ -50,7 +51,7 @@ def split_ctus(stats):
 
 
 def message_changes(width, seed):
-    """Slice 0's statistics and whether its message differs at FAULT."""
+    """Statistics of slice 0 and the number of its message beats that differ at FAULT."""
     picture = stimulus.make_picture(width, HEIGHT, stimulus.KIND_NATURAL, seed)
     stats = model.ctu_statistics(picture, 0)
     columns, _ = model.ctu_grid(width, HEIGHT, 0)
@@ -75,8 +76,8 @@ def describe(split):
     """Figures of one CTU that changes its choice."""
     count = split["count"]
     gap = split["good_distortion"] - split["bad_distortion"]
-    rate_good = (rate_term(LAMBDA, split["bad"], count) - rate_term(LAMBDA, split["good"], count))
-    rate_fault = (rate_term(FAULT, split["bad"], count) - rate_term(FAULT, split["good"], count))
+    rate_good = rate_term(LAMBDA, split["bad"], count) - rate_term(LAMBDA, split["good"], count)
+    rate_fault = rate_term(FAULT, split["bad"], count) - rate_term(FAULT, split["good"], count)
     return gap, rate_fault, rate_good
 
 
@@ -84,7 +85,7 @@ def choice_name(class_number):
     return f"class {class_number}" if class_number else "off"
 
 
-def write_case(width, seed, split):
+def case_text(width, seed, split):
     fields = (width, HEIGHT, LAMBDA, PASSES, 0, 1, stimulus.KIND_NATURAL, seed, 0, 0)
     gap, rate_fault, rate_good = describe(split)
     component = ("Cb", "Cr")[split["component"]]
@@ -100,8 +101,7 @@ def write_case(width, seed, split):
         " ".join(f"{value:08X}" for value in fields),
         "FFFFFFFF",
     ]
-    with open(CASE, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+    return "\n".join(lines) + "\n"
 
 
 def main(argv=None):
@@ -123,7 +123,8 @@ def main(argv=None):
               f"{choice_name(split['good_class'])} becomes {choice_name(split['bad_class'])}, "
               f"distortion gap {gap:,} between rate terms {rate_fault:,} and {rate_good:,}")
 
-    write_case(width, seed, splits[0])
+    with open(CASE, "w") as handle:
+        handle.write(case_text(width, seed, splits[0]))
     gen_expected.generate(CASE)
     return 0
 

@@ -8,6 +8,7 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import ccalf_model as model  # noqa: E402
 import gen_expected  # noqa: E402
+import gen_lambda_case  # noqa: E402
 import stimulus  # noqa: E402
 
 
@@ -335,6 +336,31 @@ class Messages(unittest.TestCase):
                              "00000000 00000001 00000000 00000000\nFFFFFFFF\n")
             with self.assertRaises(ValueError):
                 model.read_pics(pics)
+
+
+class LambdaCase(unittest.TestCase):
+
+    def test_bit_11_changes_the_message(self):
+        pictures = model.read_pics(gen_lambda_case.CASE)
+        self.assertEqual(len(pictures), 1)
+        desc = pictures[0]
+        self.assertTrue(desc["lambda"] & (1 << 11))
+        faulty = dict(desc, **{"lambda": desc["lambda"] & ~(1 << 11)})
+        good = [m.beats for m in model.run_case([desc])]
+        bad = [m.beats for m in model.run_case([faulty])]
+        self.assertNotEqual(good, bad)
+
+    def test_gap_between_rate_terms(self):
+        # Rebuild the file from its own picture, header figures included
+        desc = model.read_pics(gen_lambda_case.CASE)[0]
+        stats, beats = gen_lambda_case.message_changes(desc["width"], desc["seed"])
+        self.assertGreater(beats, 0)
+        split = gen_lambda_case.split_ctus(stats)[0]
+        gap, rate_fault, rate_good = gen_lambda_case.describe(split)
+        self.assertLess(rate_fault, gap)
+        self.assertLessEqual(gap, rate_good)
+        with open(gen_lambda_case.CASE) as handle:
+            self.assertEqual(handle.read(), gen_lambda_case.case_text(desc["width"], desc["seed"], split))
 
 
 if __name__ == "__main__":
