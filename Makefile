@@ -108,19 +108,31 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 	    -rd allow_empty='fakeram7_.*' -rd output=$@ 2>&1 | tee $(BUILD)/stream.log || { rm -f $@; exit 1; }; \
 	    echo "stream: $$((SECONDS - start)) s" | tee -a $(BUILD)/times.txt
 
-# Views for the top: abstract, Liberty at each corner in its own session, netlist, parasitics and constraints.
-# The abstract and the Liberty files lose the line that names the tool that wrote them, so that the copies
-# committed under handoff/ can be compared with each new build.
+# Views for the top: abstract, Liberty of each mode at each corner in its own session, netlist, parasitics
+# and constraints. The abstract and the Liberty files lose the line that names the tool that wrote them, so
+# that the copies committed under handoff/ can be compared with each new build.
 HANDOFF := $(BUILD)/handoff
+VIEW_LIBS := ccalf_ss.lib ccalf_ff.lib ccalf_shift_ss.lib ccalf_shift_ff.lib
+
+# The views' copies of the constraints drop the port drivers, and count each scan input from the clock of
+# the registers that it feeds (flow/views_scan_in.tcl)
+VIEWS_SDC = sed -e '1a \# Written by make handoff for the timing views, from $(1)' \
+    -e '/^set_driving_cell/d' -e '/^set hclk_arrival /{G' -e 'r flow/views_scan_in.tcl' -e '}' \
+    -e '/scan_in\|scan_ports_in/s/^set_input_delay {\*}$$clk_arrival /scan_input_delay /' $(1) > $(2); \
+    test "$$(grep -c '^scan_input_delay ' $(2))" -eq 2 || { echo "handoff: scan inputs not found in $(1)"; exit 1; }
+
 handoff: $(BUILD)/final.gds
 	@mkdir -p $(HANDOFF)
 	cp constraints/ccalf_func.sdc constraints/ccalf_shift.sdc $(HANDOFF)/
-	grep -v '^set_driving_cell' constraints/ccalf_func.sdc > $(HANDOFF)/ccalf_views.sdc
+	$(call VIEWS_SDC,constraints/ccalf_func.sdc,$(HANDOFF)/ccalf_views.sdc)
+	$(call VIEWS_SDC,constraints/ccalf_shift.sdc,$(HANDOFF)/ccalf_views_shift.sdc)
 	cp $(BUILD)/final.v $(HANDOFF)/ccalf.v
 	cp $(BUILD)/final.spef $(HANDOFF)/ccalf.spef
 	VIEW_CORNER=ss $(PNR) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_ss.log
 	VIEW_CORNER=ff $(PNR) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_ff.log
-	sed -i '/generated-by:/d' $(HANDOFF)/ccalf.lef $(HANDOFF)/ccalf_ss.lib $(HANDOFF)/ccalf_ff.lib
+	VIEW_MODE=shift VIEW_CORNER=ss $(PNR) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_shift_ss.log
+	VIEW_MODE=shift VIEW_CORNER=ff $(PNR) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_shift_ff.log
+	sed -i '/generated-by:/d' $(HANDOFF)/ccalf.lef $(addprefix $(HANDOFF)/,$(VIEW_LIBS))
 
 # Check the views of $(HANDOFF) from a top with two blocks, against the block's own timing of its ports.
 # Another grade's abstract must also have release 1.0's outline, pins and supply shapes.

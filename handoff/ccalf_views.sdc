@@ -1,4 +1,5 @@
 # ccalf functional mode
+# Written by make handoff for the timing views, from constraints/ccalf_func.sdc
 
 # Clocks
 create_clock -name clk -period 889 [get_ports clk]
@@ -23,6 +24,24 @@ source /opt/signoff/sdc.tcl
 set clk_arrival [at_mean_arrival clk]
 set hclk_arrival [at_mean_arrival hclk]
 
+# Scan inputs by the clock of their chain
+# A scan input counts from hclk where every register that it feeds is on hclk, and from clk otherwise,
+# because some chains start on hclk registers and their scan inputs carry arcs to hclk only.
+foreach pin [all_registers -clock hclk -data_pins] { set hclk_data([get_full_name $pin]) 1 }
+proc scan_input_delay {args} {
+    upvar #0 hclk_data hclk_data clk_arrival clk_arrival hclk_arrival hclk_arrival
+    foreach port [lindex $args end] {
+        set ends 0
+        set on_hclk 0
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            incr ends
+            if {[info exists hclk_data([get_full_name $pin])]} { incr on_hclk }
+        }
+        set arrival [expr {$ends > 0 && $on_hclk == $ends ? $hclk_arrival : $clk_arrival}]
+        set_input_delay {*}$arrival {*}[lrange $args 0 end-1] $port
+    }
+}
+
 # Sample stream
 set sample_in [get_ports {smp_valid smp_sof smp_data[*]}]
 set_input_delay {*}$clk_arrival -max 355 $sample_in
@@ -46,8 +65,8 @@ set_output_delay {*}$clk_arrival -max 400 $ref_out
 set_output_delay {*}$clk_arrival -min 0 $ref_out
 
 # Scan ports, idle in this mode
-set_input_delay {*}$clk_arrival -max 445 [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_arrival -min 0 [get_ports {scan_in[*]}]
+scan_input_delay -max 445 [get_ports {scan_in[*]}]
+scan_input_delay -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_arrival -max 445 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_arrival -min 0 [get_ports {scan_out[*]}]
 
