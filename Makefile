@@ -134,8 +134,9 @@ handoff: $(BUILD)/final.gds
 	VIEW_MODE=shift VIEW_CORNER=ff $(PNR) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_shift_ff.log
 	sed -i '/generated-by:/d' $(HANDOFF)/ccalf.lef $(addprefix $(HANDOFF)/,$(VIEW_LIBS))
 
-# Check the views of $(HANDOFF) from a top with two blocks, against the block's own timing of its ports.
-# Another grade's abstract must also have release 1.0's outline, pins and supply shapes.
+# Check the views of $(HANDOFF) from a top with two blocks, against the block's own timing of its ports,
+# in the functional and the shift mode. Another grade's abstract must also have release 1.0's outline, pins
+# and supply shapes.
 .PHONY: check-views
 check-views:
 	python3 top/check_views.py --views $(HANDOFF) --out $(BUILD)/check_views --threads $(THREADS) \

@@ -1,8 +1,11 @@
 # ccalf pair, functional mode
 
 # The block's registers see each clock some time after its pin. The budgets count from that arrival, so the
-# session sets block_arrival {clock {early E late L ...}} before it reads this file.
-if {![info exists block_arrival]} { error "ccalf_pair.sdc: set block_arrival before reading the constraints" }
+# session sets block_arrival {clock {early E late L ...}} before it reads this file. It also sets
+# scan_in_clock {port clock ...}, the clock of the first register of each chain in the block's netlist.
+if {![info exists block_arrival] || ![info exists scan_in_clock]} {
+    error "ccalf_pair.sdc: set block_arrival and scan_in_clock before reading the constraints"
+}
 proc arrival {clock side} { dict get $::block_arrival $clock $side }
 
 # Clocks, one pin for each block
@@ -26,6 +29,7 @@ set_load 4 [all_outputs]
 
 # Put an input's budget after the late arrival and its 0 minimum at the early one
 proc input_budget {clock budget ports} {
+    if {![llength $ports]} return
     set_input_delay -clock $clock -max [expr {[arrival $clock late] + $budget}] $ports
     set_input_delay -clock $clock -min [arrival $clock early] $ports
 }
@@ -48,8 +52,19 @@ output_budget clk 445 [get_ports {pipe*_res_valid pipe*_res_first pipe*_res_last
 input_budget clk 400 [get_ports {pipe*_ref_in_valid pipe*_ref_in_tag[*] pipe*_ref_in_data[*]}]
 output_budget clk 400 [get_ports {pipe*_ref_out_valid pipe*_ref_out_tag[*] pipe*_ref_out_data[*]}]
 
-# Scan ports, idle in this mode
-input_budget clk 445 [get_ports {pipe*_scan_in[*]}]
+# List the scan inputs of both blocks whose chain starts on a clock
+proc scan_inputs {clock} {
+    set ports {}
+    foreach port [get_ports {pipe*_scan_in[*]}] {
+        regsub {^pipe[01]_} [get_full_name $port] {} name
+        if {[dict get $::scan_in_clock $name] eq $clock} { lappend ports $port }
+    }
+    return $ports
+}
+
+# Scan ports, idle in this mode. A chain that starts on hclk takes its input from hclk.
+input_budget clk 445 [scan_inputs clk]
+input_budget hclk 445 [scan_inputs hclk]
 output_budget clk 445 [get_ports {pipe*_scan_out[*]}]
 
 # AHB-Lite port and its reset

@@ -2,8 +2,10 @@
 
 source flow/settings.tcl
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set view_dir $::env(VIEW_DIR)
 set out_dir $::env(CHECK_DIR)
+set tag ${mode}_$corner
 set failures 0
 
 proc verdict {ok text} {
@@ -11,13 +13,13 @@ proc verdict {ok text} {
     if {!$ok} { incr ::failures }
 }
 
-# Read the kit, the abstract and the corner's timing view
+# Read the kit, the abstract and the timing view of the mode and corner
 read_lef $tech_lef
 read_lef [lindex $cell_lefs 0]
 read_lef $view_dir/ccalf.lef
 set libs [dict get [dict create ss $slow_libs ff $fast_libs] $corner]
 read_liberty [lsearch -inline $libs *INVBUF_LVT*]
-read_liberty $view_dir/ccalf_$corner.lib
+read_liberty $view_dir/$::env(VIEW_LIB)
 read_verilog top/ccalf_pair.v
 link_design ccalf_pair
 
@@ -94,26 +96,26 @@ foreach name {u_alf0 u_alf1} {
 }
 verdict [expr {$checked > 0 && ![llength $off_track]}] \
     "$checked signal pins of both blocks on M4 and M5 tracks, [llength $off_track] off: [lrange $off_track 0 4]"
-write_def $out_dir/ccalf_pair_$corner.def
+write_def $out_dir/ccalf_pair_$tag.def
 
 # Time the ports of both blocks against the budgets
-source $out_dir/reference_$corner.tcl
-read_sdc top/ccalf_pair.sdc
+source $out_dir/reference_$tag.tcl
+read_sdc $::env(PAIR_SDC)
 report_checks -path_delay max -digits 2
 report_checks -path_delay min -digits 2
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-verdict [expr {$setup >= 0}] [format "worst setup slack at %s %.2f ps" $corner $setup]
-verdict [expr {$hold >= 0}] [format "worst hold slack at %s %.2f ps" $corner $hold]
+verdict [expr {$setup >= 0}] [format "worst setup slack in %s at %s %.2f ps" $mode $corner $setup]
+verdict [expr {$hold >= 0}] [format "worst hold slack in %s at %s %.2f ps" $mode $corner $hold]
 
 # Worst setup and hold slack through each port
-set table [open $out_dir/top_$corner.tsv w]
+set table [open $out_dir/top_$tag.tsv w]
 puts $table "port\tdirection\tsetup\thold"
 foreach port [get_ports *] {
     puts $table [join [list [get_full_name $port] [get_property $port direction] \
         [get_property $port slack_max] [get_property $port slack_min]] \t]
 }
 close $table
-puts "check_pair: wrote $out_dir/top_$corner.tsv with [llength [get_ports *]] ports"
+puts "check_pair: wrote $out_dir/top_$tag.tsv with [llength [get_ports *]] ports"
 puts "check_pair: $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -12,7 +12,17 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = ("ss", "ff")
-PERIODS = {"clk": 889.0, "hclk": 2000.0}
+CLOCKS = ("clk", "hclk")
+
+# Files and clock periods of each mode. The block side takes its port drivers from the block's own
+# constraints and everything else from the views' copy.
+MODES = {
+    "func": {"library": "ccalf_{corner}.lib", "views_sdc": "ccalf_views.sdc", "block_sdc": "ccalf_func.sdc",
+             "pair_sdc": "top/ccalf_pair.sdc", "periods": {"clk": 889.0, "hclk": 2000.0}},
+    "shift": {"library": "ccalf_shift_{corner}.lib", "views_sdc": "ccalf_views_shift.sdc",
+              "block_sdc": "ccalf_shift.sdc", "pair_sdc": "top/ccalf_pair_shift.sdc",
+              "periods": {"clk": 5000.0, "hclk": 5000.0}},
+}
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 SUPPLY_LAYER = "M9"
 
@@ -54,14 +64,18 @@ PORTS = [
     ("scan_out", "output", 24, "clk", "south"),
 ]
 
-# Ports that no register sees in the functional mode, so their views carry no arcs
+# Ports that no register sees in a mode, so their views carry no arcs
 UNTIMED = {
     "ahb_hburst": "the input is ignored",
     "ahb_hprot": "the input is ignored",
     "ahb_htrans[0]": "only bit 1 is decoded",
-    "scan_en": "it is held at 0 in the functional mode",
     **{f"ahb_hrdata[{bit}]": "no register has bits 31 to 24" for bit in range(24, 32)},
 }
+UNTIMED_IN = {"func": {"scan_en": "it is held at 0 in the functional mode"}, "shift": {}}
+
+# Scan ports take their clocks from the registers that they reach in the block's netlist, since some chains
+# start on hclk registers. The enable reaches registers on both clocks in the shift mode.
+SCAN_PORTS = ("scan_en", "scan_in", "scan_out")
 
 # Port groups whose slack is compared between the views and the block
 COMPARED = {
@@ -69,7 +83,12 @@ COMPARED = {
     "result": ("res_",),
     "crossing bus": ("ref_in_", "ref_out_"),
     "AHB": ("ahb_", "hresetn"),
-    "scan": ("scan_in", "scan_out"),
+    "scan": ("scan_in", "scan_out", "scan_en"),
+}
+
+# Ports left out of the comparison, each for its own reason
+NOT_COMPARED = {
+    "rst_n": "the block's bound ignores clock latency, which no Liberty arc carries",
 }
 
 # A view may promise at most 5 ps more slack than the block has, which is below the 8 ps hold uncertainty,
@@ -99,8 +118,9 @@ def base(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def untimed(name):
-    return UNTIMED.get(name, UNTIMED.get(base(name)))
+def untimed(name, mode):
+    reasons = {**UNTIMED, **UNTIMED_IN[mode]}
+    return reasons.get(name, reasons.get(base(name)))
 
 
 def expected_ports():
@@ -120,6 +140,13 @@ def group_of(port):
         if port.startswith(prefixes):
             return group
     return None
+
+
+def budget_clocks(name, scan_clocks):
+    if base(name) in SCAN_PORTS:
+        return scan_clocks.get(name, set())
+    clock = EXPECTED[name]["clock"]
+    return {clock} if clock else set()
 
 
 # LEF
@@ -289,14 +316,15 @@ def arcs(pin):
             for t in pin.children if t.kind == "timing"]
 
 
-def check_liberty(path, corner, lef_pins, report):
+def check_liberty(path, mode, corner, lef_pins, scan_clocks, report):
+    label = f"{mode} {corner}"
     report.note(f"reading {path}")
     root = read_liberty(path)
     library = next((g for g in root.children if g.kind == "library"), None)
-    if not report.check(library is not None, f"{corner}: Liberty has a library group"):
+    if not report.check(library is not None, f"{label}: Liberty has a library group"):
         return
     cell = next((g for g in library.children if g.kind == "cell" and g.name == "ccalf"), None)
-    if not report.check(cell is not None, f"{corner}: Liberty has the cell ccalf"):
+    if not report.check(cell is not None, f"{label}: Liberty has the cell ccalf"):
         return
 
     supplies = {g.name: g.attributes for g in cell.children if g.kind == "pg_pin"}
@@ -304,7 +332,7 @@ def check_liberty(path, corner, lef_pins, report):
     for name, kind in (("VDD", "primary_power"), ("VSS", "primary_ground")):
         attributes = supplies.get(name, {})
         ok = attributes.get("pg_type") == kind and attributes.get("voltage_name") in voltages
-        report.check(ok, f"{corner}: pg_pin {name} of type {attributes.get('pg_type')} "
+        report.check(ok, f"{label}: pg_pin {name} of type {attributes.get('pg_type')} "
                          f"at {voltages.get(attributes.get('voltage_name'))} V")
 
     pins = liberty_pins(cell)
@@ -312,12 +340,12 @@ def check_liberty(path, corner, lef_pins, report):
     missing = sorted(signals - set(pins))
     extra = sorted(set(pins) - signals)
     report.check(not missing and not extra,
-                 f"{corner}: Liberty carries the {len(signals)} signal pins of the LEF, missing {missing[:5]}, "
+                 f"{label}: Liberty carries the {len(signals)} signal pins of the LEF, missing {missing[:5]}, "
                  f"extra {extra[:5]}")
     wrong_direction = [n for n in signals & set(pins) if pins[n][1] != lef_pins[n]["direction"]]
-    report.check(not wrong_direction, f"{corner}: Liberty pin directions match the LEF, wrong: {wrong_direction[:5]}")
+    report.check(not wrong_direction, f"{label}: Liberty pin directions match the LEF, wrong: {wrong_direction[:5]}")
 
-    for clock, period in PERIODS.items():
+    for clock, period in MODES[mode]["periods"].items():
         if clock not in pins:
             continue
         pin = pins[clock][0]
@@ -327,43 +355,43 @@ def check_liberty(path, corner, lef_pins, report):
             numbers = [float(v) for g in kinds["minimum_period"].children for v in g.values]
             minimum = max(numbers) if numbers else None
         ok = pin.attributes.get("clock") == "true" and minimum is not None and minimum <= period
-        report.check(ok, f"{corner}: {clock} is a clock pin with a minimum period of {minimum} ps, "
+        report.check(ok, f"{label}: {clock} is a clock pin with a minimum period of {minimum} ps, "
                          f"within {period:.0f} ps")
         has_tree = "min_clock_tree_path" in kinds and "max_clock_tree_path" in kinds
-        report.check(has_tree, f"{corner}: {clock} carries the clock tree's insertion delay")
+        report.check(has_tree, f"{label}: {clock} carries the clock tree's insertion delay")
 
-    expected = EXPECTED
+    # Every registered port needs its arcs to each clock of its budget, and none to another clock
     wrong = []
     checked = 0
-    silent = 0
-    for name, port in expected.items():
-        if name not in pins:
+    silent = []
+    for name, port in EXPECTED.items():
+        if name not in pins or name in CLOCKS:
             continue
         found = arcs(pins[name][0])
-        if untimed(name):
+        if untimed(name, mode):
             if found:
-                wrong.append(f"{name} has arcs, but {untimed(name)}")
-            silent += 1
+                wrong.append(f"{name} has arcs, but {untimed(name, mode)}")
+            silent.append(name)
             continue
-        if port["clock"] is None:
-            continue
-        clocks = {port["clock"]} | ({"hclk"} if base(name) == "scan_in" else set())
-        kinds = {kind for kind, related, _ in found if related in clocks}
-        others = {related for _, related, _ in found} - clocks
+        clocks = budget_clocks(name, scan_clocks)
         if port["direction"] == "input":
             needed = {"setup_rising"} if name == "rst_n" else {"setup_rising", "hold_rising"}
         else:
             needed = {"rising_edge"}
-        if not needed <= kinds or others:
-            wrong.append(f"{name}: {sorted(kinds)} to {sorted(clocks)}, other clocks {sorted(others)}")
+        lacking = {clock: sorted(needed - {kind for kind, related, _ in found if related == clock})
+                   for clock in sorted(clocks)}
+        lacking = {clock: kinds for clock, kinds in lacking.items() if kinds}
+        others = {related for _, related, _ in found} - clocks
+        if not clocks or lacking or others:
+            wrong.append(f"{name}: to {sorted(clocks)} lacks {lacking}, other clocks {sorted(others)}")
         checked += 1
-    report.check(not wrong, f"{corner}: {checked} registered ports carry setup and hold or clock-to-output arcs "
+    report.check(not wrong, f"{label}: {checked} registered ports carry setup and hold or clock-to-output arcs "
                             f"to the clocks of their budgets, wrong: {wrong[:4]}")
-    listed = sum(1 for name in expected if untimed(name))
-    report.check(silent == listed, f"{corner}: {silent} ports untimed by design (ahb_hburst, ahb_hprot, "
-                                f"ahb_htrans[0], ahb_hrdata[31:24], scan_en) carry no arc")
+    listed = sum(1 for name in EXPECTED if untimed(name, mode))
+    report.check(len(silent) == listed, f"{label}: {len(silent)} ports untimed by design "
+                                        f"({', '.join(sorted({base(n) for n in silent}))}) carry no arc")
 
-    for clock in PERIODS:
+    for clock in CLOCKS:
         if clock not in pins:
             continue
         tree = {kind: group for kind, _, group in arcs(pins[clock][0])}
@@ -373,7 +401,7 @@ def check_liberty(path, corner, lef_pins, report):
             if rise and rise.values:
                 spans.append(float(rise.values[0].split(",")[0]))
         if len(spans) == 2:
-            report.note(f"{corner}: {clock} insertion in the view, rise at the smallest slew: "
+            report.note(f"{label}: {clock} insertion in the view, rise at the smallest slew: "
                         f"{spans[0]:.1f} to {spans[1]:.1f} ps")
 
 
@@ -384,42 +412,59 @@ def run(command, log, environment):
         return subprocess.Popen(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT, env=environment)
 
 
-def run_sessions(views, out, threads, report):
-    environment = dict(os.environ, VIEW_DIR=str(views), CHECK_DIR=str(out))
+def session_environment(views, out, mode, corner):
+    files = MODES[mode]
+    return dict(os.environ, VIEW_DIR=str(views), CHECK_DIR=str(out), VIEW_MODE=mode, VIEW_CORNER=corner,
+                VIEW_LIB=files["library"].format(corner=corner), VIEWS_SDC=files["views_sdc"],
+                BLOCK_SDC=files["block_sdc"], PAIR_SDC=files["pair_sdc"])
+
+
+def run_blocks(views, out, mode, threads, report):
     share = str(max(1, threads // len(CORNERS)))
 
     # Block's own timing, both corners side by side
     jobs = {}
     for corner in CORNERS:
-        report.note(f"timing the block's netlist at {corner} in sta, log {out}/block_{corner}.log")
+        tag = f"{mode}_{corner}"
+        for name in (f"block_{tag}.tsv", f"reference_{tag}.tcl", f"scan_clocks_{tag}.tsv"):
+            (out / name).unlink(missing_ok=True)
+        report.note(f"timing the block's netlist in {mode} at {corner} in sta, log {out}/block_{tag}.log")
         jobs[corner] = run(["sta", "-no_splash", "-threads", share, "-exit", "top/time_block.tcl"],
-                           out / f"block_{corner}.log", dict(environment, VIEW_CORNER=corner))
-    block_ok = {}
+                           out / f"block_{tag}.log", session_environment(views, out, mode, corner))
+    done = {}
     for corner, job in jobs.items():
+        tag = f"{mode}_{corner}"
         code = job.wait()
-        for line in (out / f"block_{corner}.log").read_text().splitlines():
+        for line in (out / f"block_{tag}.log").read_text().splitlines():
             if line.startswith("time_block: ") or line.startswith("Error"):
-                print(f"  {corner} {line}", flush=True)
-        produced = (out / f"block_{corner}.tsv").exists() and (out / f"reference_{corner}.tcl").exists()
-        block_ok[corner] = report.check(code == 0 and produced, f"{corner}: block timing session ended with {code}")
+                print(f"  {mode} {corner} {line}", flush=True)
+        produced = all((out / f"{name}_{tag}.{kind}").exists()
+                       for name, kind in (("block", "tsv"), ("reference", "tcl"), ("scan_clocks", "tsv")))
+        done[corner] = report.check(code == 0 and produced, f"{mode} {corner}: block timing session ended with {code}")
+    return done
 
+
+def run_pairs(views, out, mode, threads, blocks, report):
     # The pair from the views, each corner in its own session
-    pair_ok = {}
+    share = str(max(1, threads // len(CORNERS)))
+    done = {}
     for corner in CORNERS:
-        if not block_ok[corner]:
-            report.check(False, f"{corner}: pair session not run, since the block's reference arrivals are missing")
-            pair_ok[corner] = False
+        tag = f"{mode}_{corner}"
+        if not blocks[corner]:
+            report.check(False, f"{mode} {corner}: pair session not run, since the block's session failed")
+            done[corner] = False
             continue
-        report.note(f"placing and timing the pair at {corner} in openroad, log {out}/pair_{corner}.log")
+        (out / f"top_{tag}.tsv").unlink(missing_ok=True)
+        report.note(f"placing and timing the pair in {mode} at {corner} in openroad, log {out}/pair_{tag}.log")
         job = run(["openroad", "-no_splash", "-threads", share, "-exit", "top/check_pair.tcl"],
-                  out / f"pair_{corner}.log", dict(environment, VIEW_CORNER=corner))
+                  out / f"pair_{tag}.log", session_environment(views, out, mode, corner))
         code = job.wait()
-        for line in (out / f"pair_{corner}.log").read_text().splitlines():
+        for line in (out / f"pair_{tag}.log").read_text().splitlines():
             if line.startswith("check_pair: ") or "Error" in line:
                 print(f"  {line}", flush=True)
-        produced = (out / f"top_{corner}.tsv").exists()
-        pair_ok[corner] = report.check(code == 0 and produced, f"{corner}: pair session ended with {code}")
-    return {corner: block_ok[corner] and pair_ok[corner] for corner in CORNERS}
+        produced = (out / f"top_{tag}.tsv").exists()
+        done[corner] = report.check(code == 0 and produced, f"{mode} {corner}: pair session ended with {code}")
+    return done
 
 
 def read_slacks(path):
@@ -431,30 +476,65 @@ def read_slacks(path):
     return table
 
 
-def latency_free(name, liberty_clocks):
-    return name == "rst_n" or bool(liberty_clocks.get(name, set()) - {EXPECTED[name]["clock"]})
+def read_scan_clocks(path):
+    with open(path) as stream:
+        rows = csv.DictReader(stream, delimiter="\t")
+        return {row["port"]: set(filter(None, row["clocks"].split(","))) for row in rows}
 
 
-def compare(out, corner, views, report):
-    block = read_slacks(out / f"block_{corner}.tsv")
-    top = read_slacks(out / f"top_{corner}.tsv")
-    cell = next(g for g in read_liberty(views / f"ccalf_{corner}.lib").children[0].children if g.kind == "cell")
+def check_scan_clocks(scan_clocks, mode, corner, report):
+    # Each chain end sits on one clock, and the enable on both clocks where it is timed
+    wanted = [name for name in EXPECTED if base(name) in SCAN_PORTS]
+    wrong = []
+    for name in wanted:
+        clocks = scan_clocks.get(name)
+        if base(name) == "scan_en":
+            expected = set() if untimed(name, mode) else set(CLOCKS)
+            ok = clocks == expected
+        else:
+            ok = clocks is not None and len(clocks) == 1 and clocks <= set(CLOCKS)
+        if not ok:
+            wrong.append(f"{name} on {sorted(clocks) if clocks is not None else 'no row'}")
+    on_hclk = [n for n in wanted if base(n) == "scan_in" and scan_clocks.get(n) == {"hclk"}]
+    enable = "" if untimed("scan_en", mode) else ", scan_en on clk and hclk"
+    report.check(not wrong, f"{mode} {corner}: the block's netlist puts {', '.join(on_hclk) or 'no scan input'} "
+                            f"on hclk, every scan input and output on one clock{enable}, wrong: {wrong[:4]}")
+
+
+def compare(out, mode, corner, views, scan_clocks, report):
+    tag = f"{mode}_{corner}"
+    label = f"{mode} {corner}"
+    block = read_slacks(out / f"block_{tag}.tsv")
+    top = read_slacks(out / f"top_{tag}.tsv")
+    library = views / MODES[mode]["library"].format(corner=corner)
+    cell = next(g for g in read_liberty(library).children[0].children if g.kind == "cell")
     liberty_clocks = {name: {related for _, related, _ in arcs(pin)} for name, (pin, _) in liberty_pins(cell).items()}
 
     worst = {}
     problems = []
     skipped = []
     compared = 0
+    complete = {}
     for name in EXPECTED:
         group = group_of(name)
-        if untimed(name) or name in PERIODS:
+        if untimed(name, mode) or name in CLOCKS:
             continue
-        if latency_free(name, liberty_clocks) or group is None:
+        if name in NOT_COMPARED:
             skipped.append(name)
+            continue
+        if group is None:
+            problems.append(f"{name} belongs to no compared group")
+            continue
+
+        # A port whose arcs name another clock than its budget is a failure, never a skip
+        clocks = budget_clocks(name, scan_clocks)
+        if liberty_clocks.get(name, set()) != clocks:
+            problems.append(f"{name}: arcs to {sorted(liberty_clocks.get(name, set()))}, budget on {sorted(clocks)}")
             continue
         if name not in block:
             problems.append(f"{name} missing from the block's table")
             continue
+        sides = 0
         for instance in ("pipe0", "pipe1"):
             port = f"{instance}_{name}"
             if port not in top:
@@ -469,25 +549,42 @@ def compare(out, corner, views, report):
                     continue
                 difference = view - own
                 compared += 1
+                sides += 1
                 key = (group, side)
                 if key not in worst or abs(difference) > abs(worst[key][0]):
                     worst[key] = (difference, port, own, view)
                 if difference > OPTIMISM_PS or difference < -PESSIMISM_PS:
                     problems.append(f"{port} {side}: view {view:.2f}, block {own:.2f} ps")
+        complete[name] = sides == 4
 
-    report.note(f"{corner}: slack through each port, view at the top against the block's netlist "
+    report.note(f"{label}: slack through each port, view at the top against the block's netlist "
                 f"(view minus block, limits +{OPTIMISM_PS:.0f} / -{PESSIMISM_PS:.0f} ps)")
     for (group, side), (difference, port, own, view) in sorted(worst.items()):
-        report.note(f"  {corner} {group:12s} {side:5s} largest {difference:+7.2f} ps at {port} "
+        report.note(f"  {label} {group:12s} {side:5s} largest {difference:+7.2f} ps at {port} "
                     f"(block {own:.2f}, view {view:.2f})")
     report.check(compared > 0 and not problems,
-                 f"{corner}: {compared} port slacks agree within the limits, off: {problems[:4]}")
-    report.note(f"{corner}: not compared: clk and hclk, whose slack is that of the paths inside the block")
+                 f"{label}: {compared} port slacks agree within the limits, off: {problems[:4]}")
+
+    # Every scan port that the mode times must have been compared on both sides of both blocks
+    counts = {}
+    for kind in SCAN_PORTS:
+        names = [n for n in EXPECTED if base(n) == kind and not untimed(n, mode)]
+        if names:
+            counts[kind] = (sum(1 for n in names if complete.get(n)), len(names))
+    done = sum(found for found, _ in counts.values())
+    wanted = sum(expected for _, expected in counts.values())
+    on_hclk = [n for n in EXPECTED if base(n) == "scan_in" and scan_clocks.get(n) == {"hclk"} and complete.get(n)]
+    report.check(all(found == expected for found, expected in counts.values()),
+                 f"{label}: {done} of {wanted} scan ports compared in setup and hold "
+                 f"({', '.join(f'{kind} {found} of {expected}' for kind, (found, expected) in counts.items())}), "
+                 f"against hclk: {', '.join(on_hclk) or 'none'}")
+
+    report.note(f"{label}: not compared: clk and hclk, whose slack is that of the paths inside the block")
     for name in skipped:
         own = block.get(name, {}).get("setup", math.nan)
         view = top.get(f"pipe0_{name}", {}).get("setup", math.nan)
-        report.note(f"{corner}: not compared: {name}, setup slack {own:.2f} ps in the block and {view:.2f} ps "
-                    f"from the view, since the block's bound ignores clock latency, which no Liberty arc carries")
+        report.note(f"{label}: not compared: {name}, setup slack {own:.2f} ps in the block and {view:.2f} ps "
+                    f"from the view, since {NOT_COMPARED[name]}")
 
 
 def main():
@@ -496,38 +593,66 @@ def main():
     parser.add_argument("--out", default="build/ccalf/check_views", help="folder for the sessions' files")
     parser.add_argument("--threads", type=int, default=4, help="threads of all sessions together")
     parser.add_argument("--same-as", help="abstract of another grade whose outline and pins must be the same")
+    parser.add_argument("--modes", default=",".join(MODES), help="modes to check, separated by commas")
     arguments = parser.parse_args()
     views = (ROOT / arguments.views).resolve()
     out = (ROOT / arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
+    modes = arguments.modes.split(",")
     report = Report()
+    if not report.check(modes and set(modes) <= set(MODES), f"modes {modes} among {list(MODES)}"):
+        return 1
 
     # Every file the check reads
-    needed = ["ccalf.lef", "ccalf.v", "ccalf.spef", "ccalf_func.sdc"] + [f"ccalf_{c}.lib" for c in CORNERS]
+    needed = ["ccalf.lef", "ccalf.v", "ccalf.spef"]
+    for mode in modes:
+        files = MODES[mode]
+        needed += [files["views_sdc"], files["block_sdc"]] + [files["library"].format(corner=c) for c in CORNERS]
     absent = [name for name in needed if not (views / name).is_file()]
     if not report.check(not absent, f"views in {views}, missing: {absent}"):
         return 1
 
-    # Abstract and timing views on their own
+    # Abstract on its own
     macro = check_lef(views / "ccalf.lef", report)
     if arguments.same_as:
         check_drop_in(macro, ROOT / arguments.same_as, report)
-    for corner in CORNERS:
-        try:
-            check_liberty(views / f"ccalf_{corner}.lib", corner, macro["pins"], report)
-        except (ValueError, OSError) as error:
-            report.check(False, f"{corner}: Liberty unreadable: {error}")
 
-    # The pair at the top, and the block's own timing of its ports
-    sessions = run_sessions(views, out, arguments.threads, report)
-    for corner in CORNERS:
-        if sessions[corner]:
+    for mode in modes:
+        report.note(f"mode {mode}")
+
+        # Block's own timing, and the clocks that its netlist gives the scan ports
+        blocks = run_blocks(views, out, mode, arguments.threads, report)
+        scan_clocks = {}
+        for corner in CORNERS:
+            if blocks[corner]:
+                try:
+                    scan_clocks[corner] = read_scan_clocks(out / f"scan_clocks_{mode}_{corner}.tsv")
+                    check_scan_clocks(scan_clocks[corner], mode, corner, report)
+                except (ValueError, OSError, KeyError) as error:
+                    report.check(False, f"{mode} {corner}: scan clocks unreadable: {error!r}")
+                    blocks[corner] = False
+
+        # Timing views on their own
+        for corner in CORNERS:
+            path = views / MODES[mode]["library"].format(corner=corner)
+            if corner not in scan_clocks:
+                report.check(False, f"{mode} {corner}: Liberty not checked, since the block's scan clocks are missing")
+                continue
             try:
-                compare(out, corner, views, report)
-            except (ValueError, OSError, KeyError, StopIteration) as error:
-                report.check(False, f"{corner}: port timing not compared: {error!r}")
-        else:
-            report.check(False, f"{corner}: port timing not compared, since a session failed")
+                check_liberty(path, mode, corner, macro["pins"], scan_clocks[corner], report)
+            except (ValueError, OSError) as error:
+                report.check(False, f"{mode} {corner}: Liberty unreadable: {error}")
+
+        # The pair at the top against the block's own timing of its ports
+        pairs = run_pairs(views, out, mode, arguments.threads, blocks, report)
+        for corner in CORNERS:
+            if pairs[corner]:
+                try:
+                    compare(out, mode, corner, views, scan_clocks[corner], report)
+                except (ValueError, OSError, KeyError, StopIteration) as error:
+                    report.check(False, f"{mode} {corner}: port timing not compared: {error!r}")
+            else:
+                report.check(False, f"{mode} {corner}: port timing not compared, since a session failed")
 
     print(f"check_views: {report.passed} passed, {report.failed} failed", flush=True)
     return 1 if report.failed else 0
