@@ -59,6 +59,18 @@ committed = "handoff/ccalf-l21/ccalf_ff.lib"
 built = "build/ccalf-l21/handoff/ccalf_views.sdc"
 committed = "handoff/ccalf-l21/ccalf_views.sdc"
 
+[[rebuilt]]
+built = "build/ccalf-l21/handoff/ccalf_shift_ss.lib"
+committed = "handoff/ccalf-l21/ccalf_shift_ss.lib"
+
+[[rebuilt]]
+built = "build/ccalf-l21/handoff/ccalf_shift_ff.lib"
+committed = "handoff/ccalf-l21/ccalf_shift_ff.lib"
+
+[[rebuilt]]
+built = "build/ccalf-l21/handoff/ccalf_views_shift.sdc"
+committed = "handoff/ccalf-l21/ccalf_views_shift.sdc"
+
 [power]
 workload = "test=workload,lanes=21"
 

@@ -58,6 +58,18 @@ committed = "handoff/ccalf_ff.lib"
 built = "build/ccalf/handoff/ccalf_views.sdc"
 committed = "handoff/ccalf_views.sdc"
 
+[[rebuilt]]
+built = "build/ccalf/handoff/ccalf_shift_ss.lib"
+committed = "handoff/ccalf_shift_ss.lib"
+
+[[rebuilt]]
+built = "build/ccalf/handoff/ccalf_shift_ff.lib"
+committed = "handoff/ccalf_shift_ff.lib"
+
+[[rebuilt]]
+built = "build/ccalf/handoff/ccalf_views_shift.sdc"
+committed = "handoff/ccalf_views_shift.sdc"
+
 [power]
 workload = "test=workload,lanes=14"
 
