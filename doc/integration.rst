@@ -8,8 +8,8 @@ what it can expect. Ports and formats are in the interface page.
 
 The figures on this page come from the run ``closure-signoff``
 (``runs/closure-signoff.rst``, ``runs/signoff.csv`` and the sign-off report
-of that run), the layout of release 1.0, unless a figure names the view check
-of that run's views (``make check-views``, see `Checking the views`_).
+of that run), the layout of release 1.0, unless a figure names another
+source, as the figures of the view check do (`Checking the views`_).
 
 Views
 -----
@@ -26,21 +26,25 @@ Views
      - ``final.gds`` (cells merged, SRAM cells empty)
    * - Abstract
      - ``handoff/ccalf.lef``
-   * - Timing
+   * - Timing, functional mode
      - ``handoff/ccalf_ss.lib`` (SS 0.63 V 100 C), ``handoff/ccalf_ff.lib``
        (FF 0.77 V 0 C)
+   * - Timing, scan shift mode
+     - ``handoff/ccalf_shift_ss.lib``, ``handoff/ccalf_shift_ff.lib``, at the
+       same corners
    * - Netlist
      - ``handoff/ccalf.v`` (with scan)
    * - Parasitics
      - ``handoff/ccalf.spef``
    * - Constraints
-     - ``handoff/ccalf_func.sdc``, ``handoff/ccalf_shift.sdc``, and
-       ``handoff/ccalf_views.sdc``, the functional constraints without
-       ``set_driving_cell``
+     - ``handoff/ccalf_func.sdc`` and ``handoff/ccalf_shift.sdc``, the
+       block's own, and ``handoff/ccalf_views.sdc`` and
+       ``handoff/ccalf_views_shift.sdc``, the copies that the timing views
+       are written from
 
-The abstract, both Liberty files and ``ccalf_views.sdc`` of the release are
-committed under ``handoff/``, and sign-off compares them with the ones that
-each build writes. The netlist, the parasitics and the GDS stay build
+The abstract, the four Liberty files and both views' copies of the constraints
+are committed under ``handoff/``, and sign-off compares them with the ones
+that each build writes. The netlist, the parasitics and the GDS stay build
 products. Those of release 1.3's layouts (commit ``156437c``), in
 ``build/ccalf/`` and ``build/ccalf-l21/``, are:
 
@@ -138,8 +142,18 @@ the kit has no SRAM layout, and read as black boxes.
 Each timing view is written in a session that has only its own corner
 loaded, because a second corner in the same session lends its clock-to-output
 times to the first and hides hold misses at the top. The views are extracted
-from ``ccalf_views.sdc``, since a driving cell on the clock port would be
-counted into every arc. They describe the functional mode only.
+from the views' copies of the constraints, which leave out
+``set_driving_cell``, since a driving cell on the clock port would be counted
+into every arc. The functional views hold ``scan_en`` at 0, and the shift
+views time it.
+
+``make handoff`` writes the views' copies from the block's constraints. Each
+scan input counts from ``hclk`` where every register that it feeds is on
+``hclk``, and from ``clk`` otherwise, so the chains that start on ``hclk``
+registers (`Scan`_) have their budgets on the clock of their arcs. The block's
+own constraints count every scan input from ``clk``. The budgets do not enter
+the timing views, and the functional views of release 1.3 came out byte for
+byte the same from the new copy of the functional constraints.
 
 Speed grades
 ------------
@@ -163,11 +177,12 @@ pins, layers, grid, clocks, modes and budgets:
      - ``handoff/ccalf.lef``
      - ``handoff/ccalf-l21/ccalf.lef``, identical byte for byte
    * - Timing
-     - ``handoff/ccalf_ss.lib``, ``handoff/ccalf_ff.lib``
-     - ``handoff/ccalf-l21/ccalf_ss.lib``, ``handoff/ccalf-l21/ccalf_ff.lib``
+     - ``handoff/ccalf_ss.lib``, ``handoff/ccalf_ff.lib``,
+       ``handoff/ccalf_shift_ss.lib``, ``handoff/ccalf_shift_ff.lib``
+     - the same names in ``handoff/ccalf-l21/``
    * - View constraints
-     - ``handoff/ccalf_views.sdc``
-     - ``handoff/ccalf-l21/ccalf_views.sdc``, identical
+     - ``handoff/ccalf_views.sdc``, ``handoff/ccalf_views_shift.sdc``
+     - the same names in ``handoff/ccalf-l21/``, identical
    * - Netlist, parasitics, GDS
      - build products of ``build/ccalf/``
      - build products of ``build/ccalf-l21/``
@@ -180,9 +195,9 @@ Both abstracts and both view constraints are release 1.0's byte for byte. If
 you integrated release 1.0 or 1.2, take again the Liberty views, netlist,
 parasitics and GDS of your grade, its clock latency and its power. Nothing
 in the floorplan, the pins, the grid connection or the constraints changes.
-At SS the 21-lane view reads the setup slack of ``res_ready`` 8 ps better
-than the block does (66.1 against 58.1 ps): allow for it where your path to
-that pin is tight.
+At SS the 21-lane views of both modes read the setup slack of ``res_ready``
+8 ps better than the block does (66.1 against 58.1 ps in the functional
+mode): allow for it where your path to that pin is tight.
 
 Release 1.2 rebuilt the 21-lane grade with a new clock tree and hold repair
 (``doc/release.rst``). Its abstract and view constraints are release 1.1's
@@ -275,6 +290,38 @@ Clock uncertainty is 27 ps for setup and 8 ps for hold. Drive every input
 with the strength of ``BUFx2_ASAP7_75t_L`` or more, and keep each output's
 load at 4 fF or below.
 
+In the scan shift mode both clocks run at 200 MHz (5 ns) on the same edges,
+and they are timed as one synchronous pair. The uncertainty, the OCV, the
+drive and the load are those of the functional mode. Every port has 1.0 ns
+outside the block, counted from the same registers as in the functional
+mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock in the shift views' constraints
+   * - ``scan_en``
+     - ``clk``. It reaches registers on ``clk`` and ``hclk``, and the views
+       carry setup and hold arcs to both.
+   * - ``scan_in`` of the chains that start on ``hclk`` registers
+     - ``hclk``
+   * - The other ``scan_in``, every ``scan_out``
+     - ``clk``
+   * - Sample stream, result stream, crossing bus
+     - ``clk``
+   * - AHB and ``hresetn``
+     - ``hclk``
+
+``rst_n`` is held high while the chains shift. The block bounds its wire to
+one functional ``clk`` period without clock latency, as in the functional
+mode.
+
+The block's own shift constraints count the ``hclk`` chains' scan inputs
+from ``clk``. Since both clocks share their edges in this mode, the two
+readings differ only by the latency of the two trees: at SS the hold slack of
+``scan_in[0]`` is 30.8 ps from ``clk`` and 35.5 ps from ``hclk`` (14 lanes).
+
 In the block's constraints, each budget counts from the register whose
 clock arrival lies nearest the mean at every corner. A timer takes that
 register's late arrival for the setup side and its early arrival for the
@@ -331,16 +378,18 @@ Some ports carry no arc, or an arc that you must not rely on:
      - No arc, the bits always read 0
      - Nothing
    * - ``scan_en``
-     - No arc, held at 0 in the functional mode
-     - Time it in your own shift mode
+     - No arc in the functional views, held at 0. Setup and hold arcs to
+       ``clk`` and ``hclk`` in the shift views.
+     - Hold it at 0 in your functional mode, and time it with the shift views
    * - ``rst_n``
      - A setup arc to ``clk`` that is about 216 ps (SS) looser than the
        block's own bound
      - Treat it as asynchronous, with a short wire to the pin. The block
        bounds its own part to one ``clk`` period without clock latency.
-   * - ``scan_in[0]``, ``scan_in[4]``
-     - Arcs to ``hclk``, since these chains start on ``hclk`` registers
-     - Time them in your shift mode
+   * - ``scan_in[0]``, ``scan_in[1]``
+     - Arcs to ``hclk`` in both modes, since these chains start on ``hclk``
+       registers
+     - Drive them from ``hclk`` registers, or time them against ``hclk``
 
 Clock-tree latency
 ------------------
@@ -428,8 +477,12 @@ clocks on the same edges and ``rst_n`` held high.
 
 A chain takes its ``hclk`` registers first and its ``clk`` registers after
 them. Where a chain passes from ``hclk`` to ``clk``, a lockup latch
-(``DLLx1_ASAP7_75t_L`` on ``hclk``) holds the data for half a cycle. Two
-chains do so, chains 0 and 4 (``scan_lockup_0``, ``scan_lockup_4``).
+(``DLLx1_ASAP7_75t_L`` on ``hclk``) holds the data for half a cycle. In the
+layouts of release 1.3 two chains do so in both grades, chains 0 and 1
+(``scan_lockup_0``, ``scan_lockup_1``). These two chains start on ``hclk``
+registers, and their scan inputs carry arcs to ``hclk``. Every chain ends on
+a ``clk`` register, so every ``scan_out`` has its clock-to-output arc from
+``clk``.
 
 The kit's scan flop has only an inverted output, so every flop inverts. A
 chain of 727 flops delivers the complement of what entered it, and a chain
@@ -440,8 +493,7 @@ chain is ordered by the leaf buffers of the tree, so its order is not that of
 a plain walk across the block.
 
 The 21-lane grade has 18,038 scan flops in chains of 751 or 752, and its
-inverting chains are 0, 2, 4, 7, 9, 12, 14, 16, 19 and 21. Its lockup
-latches are at the same two places.
+inverting chains are 0, 2, 4, 7, 9, 12, 14, 16, 19 and 21.
 
 The two stages of the ``rst_n`` synchronizer
 (``u_reset_tree.u_reset_sync``) are left out of the chains. They need an
@@ -464,57 +516,79 @@ Checking the views
 ``make check-views`` checks the views of ``build/ccalf/handoff/`` (run
 ``make handoff`` first) from a small top, ``top/ccalf_pair.v``, that places
 two blocks side by side and brings every port of each to a top port. It
-checks the following:
+checks the following, in the functional and in the shift mode:
 
 * The LEF: every pin of the interface, each on its edge, signal pins on M1 to
   M7 only, and ``VDD`` and ``VSS`` on M9.
+* The clocks of the scan ports in the block's netlist: each scan input and
+  output on the one clock of the register at its end, and ``scan_en`` on
+  ``clk`` and ``hclk`` in the shift mode.
 * Each Liberty view: every pin of the LEF, power pins, clock pins with a
-  minimum period within their clock period, and setup and hold or
-  clock-to-output arcs to the clock of each port's budget.
+  minimum period within the mode's clock period, and setup and hold or
+  clock-to-output arcs to every clock of each port's budget and to no other.
 * The pair, in OpenROAD at each corner in its own session: both outlines in
   the die without overlap, every pin on a track, and every port against its
-  budget with ``top/ccalf_pair.sdc``.
-* The same ports in the block's own netlist and parasitics with its own
-  constraints. The slack through each port at the top may exceed the
-  block's own by at most 5 ps, below the 8 ps hold uncertainty, and fall
-  short of it by at most 15 ps, about half the 27 ps setup uncertainty.
+  budget with ``top/ccalf_pair.sdc`` or ``top/ccalf_pair_shift.sdc``.
+* The same ports in the block's own netlist and parasitics, timed with the
+  views' copy of the mode's constraints and the block's own port drivers, so
+  that both sides count each port from the same clock. The slack through
+  each port at the top may exceed the block's own by at most 5 ps, below the
+  8 ps hold uncertainty, and fall short of it by at most 15 ps, about half
+  the 27 ps setup uncertainty. A port whose arcs name another clock than its
+  budget fails. Every scan port that the mode times must be compared in setup
+  and hold on both blocks, 48 in the functional mode and 49 in the shift
+  mode.
 
-On the views of run ``closure-signoff`` the check passed (39 checks). The
-worst slack of the pair was 65.1 ps for setup and 27.1 ps for hold at SS, and
-217.8 ps and 7.2 ps at FF. The largest differences between the views and the
-block were:
+``rst_n`` is not compared, because the block bounds it without clock
+latency, which no Liberty arc carries.
+
+On the views of release 1.3's layouts the check passed for the 14-lane grade
+(78 checks). For the 21-lane grade, ``make LANES=21 check-views`` also
+compares its abstract with release 1.0's: the outline, every signal pin's
+direction, layer and rectangles, and the ``VDD`` and ``VSS`` shapes. It passed
+81 of 83 checks and failed on the setup slack of ``res_ready`` at SS, in both
+modes (`Speed grades`_). The largest differences between the views and the
+block, view minus block, were the same in both modes:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - SS setup / hold
-     - FF setup / hold
+     - 14 lanes, SS setup / hold
+     - 14 lanes, FF
+     - 21 lanes, SS
+     - 21 lanes, FF
    * - Sample stream
-     - -1.0 / +0.6 ps
-     - -0.9 / +0.5 ps
+     - -0.5 / +0.3 ps
+     - -0.4 / +0.3 ps
+     - -0.5 / +0.1 ps
+     - -0.3 / -0.2 ps
    * - Result stream
-     - -0.8 / +0.0 ps
-     - -1.8 / -0.1 ps
+     - -0.6 / -0.2 ps
+     - -0.4 / -0.2 ps
+     - +8.0 / -4.8 ps
+     - +3.6 / -1.2 ps
    * - Crossing bus
-     - -1.0 / -0.3 ps
-     - -0.4 / -0.3 ps
+     - -0.9 / -0.3 ps
+     - -0.5 / -0.3 ps
+     - -0.9 / -0.3 ps
+     - -0.5 / -0.3 ps
    * - AHB and ``hresetn``
-     - -6.3 / -7.2 ps
-     - -3.6 / -0.4 ps
-   * - Scan ends
-     - -0.8 / +0.6 ps
-     - -0.8 / +0.7 ps
+     - -8.6 / -3.3 ps
+     - -5.1 / -1.6 ps
+     - -8.8 / -10.3 ps
+     - -5.2 / -5.6 ps
+   * - Scan ports
+     - -0.8 / +0.4 ps
+     - -0.6 / +0.5 ps
+     - -1.5 / +1.6 ps
+     - -2.0 / +1.7 ps
 
-The largest differences are on ``ahb_hrdata``, where the view is the
-pessimistic side.
-
-For the 21-lane grade, ``make LANES=21 check-views`` also compares its
-abstract with release 1.0's: the outline, every signal pin's direction,
-layer and rectangles, and the ``VDD`` and ``VSS`` shapes. It passed (44
-checks). The pair's worst slack was 53.9 ps for setup and 29.3 ps for hold at
-SS, and 208.7 ps and 7.3 ps at FF, and the largest difference between the
-views and the block was 9.2 ps (``ahb_hrdata[1]``, SS setup).
+Both modes' views share every arc but those of ``scan_en``, which read
+within 0.1 ps of the block in the shift mode. ``scan_in[0]`` and
+``scan_in[1]``, compared against ``hclk``, also read within 0.1 ps. The
+pair's worst hold slack was 20.8 ps at SS and 4.5 ps at FF with 14 lanes, and
+25.4 ps and 6.5 ps with 21 lanes, in both modes.
 
 Caveats
 -------
@@ -527,8 +601,8 @@ Caveats
   and the README. ``signoff/pending`` lists what is still open.
 * The global routes of the release layout ran 61 gcell edges over the
   capacity that the layer adjustments leave (none short of real tracks).
-* The views are of the functional mode. Scan shift is timed in the block
-  only, with 1.0 ns outside each port.
+* Timing views are written for the functional and the shift mode at SS and
+  FF only.
 * The sign-off's comparison of the RTL with the synthesized netlist is not
   a full proof: 186 of 54,382 compare points (189 of 56,113 in the 21-lane
   grade of release 1.2), bits of the partial products of the solver's
