@@ -341,3 +341,109 @@ first AHB transfer after ``hresetn``, scan shift through open gates, the
 14-lane abstract from release 1.0's pins and CI time. The 14-lane power
 target was tightened to 19.9 mW, since the release 1.2 settings alone cut
 the 21-lane grade's logic power by 1.06 mW.
+
+Views of both modes and the last mutant
+---------------------------------------
+
+The plan of release 1.3.1 was read against the requirements, the plan and
+the released project, by reading only, for steps that cannot work or cannot
+be checked, steps that would break what is signed off, and contradictions of
+the requirements. It showed two high, two medium and one minor fault
+(DR-27 to DR-31), and the plan was changed before the work. DR-32 to DR-34
+are the three gaps of release 1.3 that the release closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - The plan asked for ``scan_en`` arcs in the shift views while the view
+       check held ``scan_en`` untimed, and it fails an untimed port that has
+       arcs. A correct shift view would fail, or pass only without its
+       ``scan_en`` arcs.
+     - high
+     - The view check's rules are set per mode: ``scan_en`` untimed in
+       ``func``, timed against ``clk`` and ``hclk`` and compared in
+       ``shift``.
+     - ``make check-views`` and ``make LANES=21 check-views`` in ``shift`` at
+       SS and FF (``runs/views-1.3.1.rst``): ``scan_en`` 1 of 1 compared,
+       within 0.1 ps of the block
+   * - DR-28
+     - The scan inputs of the chains that start on ``hclk`` registers carry
+       arcs to ``hclk``, and the comparison dropped a port whose arcs name
+       another clock with only a printed line, so "every item passes" held
+       with two chain inputs never compared. Mending it in
+       ``constraints/ccalf_shift.sdc`` would rebuild the layout.
+     - high
+     - Those inputs are compared against ``hclk``, a port skipped for its
+       clock fails, and all 24 ``scan_in``, 24 ``scan_out`` and ``scan_en``
+       must be compared; changes go into the views' copies of the
+       constraints only.
+     - The check's count of compared scan ports (48 in ``func``, 49 in
+       ``shift``, ``scan_in[0]`` and ``scan_in[1]`` against ``hclk``); the
+       check failing on a shift view with one arc removed and on one whose
+       ``scan_in[0]`` arcs name ``clk``; DEF and netlist digests unchanged
+   * - DR-29
+     - The plan budgeted the new case at about 10 s, while the sign-off asks
+       all bench runs within 40 s together and gate simulation and mutants
+       repeat every run. The bench allows 12 runs and the 21-lane grade had
+       11, so a second new run would break the design check.
+     - medium
+     - The case is budgeted at 1 to 2 s, the bench's total is recorded
+       before and after, and any further case goes into the same file.
+     - ``tests/bench/README.rst``, Run time: the ``lambda`` run takes 0.17
+       to 0.32 s; 11 and 12 runs; the sign-off's design and bench checks
+   * - DR-30
+     - If the view extraction could not model the ``res_ready`` path, the
+       plan let the README say so and still counted the release done, and a
+       margin in the views' constraints would hide the item. One shared view
+       constraint file would move the 14-lane views too.
+     - medium
+     - The item stands in ``signoff/pending`` under a project key until it
+       passes, with a ``tool:`` reason if the tool is the limit; a stand-in
+       goes on the integration page or is keyed by lane count, never as a
+       margin.
+     - ``signoff/pending`` at ``9a82f21`` and ``14b84a7``; ``make LANES=21
+       check-views``
+   * - DR-31
+     - The expected-result generator run without arguments rewrites every
+       locked ``.exp``. The plan's first reason for the survivor was wrong:
+       every case but ``tie`` runs at LAMBDA 0x3840 and the mutant check runs
+       every case, so only a cost gap near the rate term can show the fault.
+     - minor
+     - The ``.pics`` comes from a search script beside the tie case's
+       generator, and the generator runs on the new file alone.
+     - The mutant check at 30 of 30 in both grades; ``signoff lock``
+   * - DR-32
+     - At SS the 21-lane view read ``res_ready``'s setup slack 7.96 ps better
+       than the block (66.07 against 58.11 ps, limit +5 ps). The view writer
+       does not follow the full adder's arc from ``CON`` to ``SN``, which the
+       path to ``u_result_out.count[1]`` takes.
+     - high
+     - Each view session measures every input's margins by the path search,
+       and ``scripts/view_arcs.py`` raises any table that falls short.
+     - ``make LANES=21 handoff`` (2 tables raised per view) and ``make
+       LANES=21 check-views`` (57.99 against 58.11 ps at SS), at ``6a3bac7``
+   * - DR-33
+     - The views described the functional mode only, so the chip's shift
+       timing could not reach the block's scan ports.
+     - medium
+     - SS and FF views of mode ``shift`` for both grades, and a view check in
+       both modes.
+     - ``make check-views`` (78 items) and ``make LANES=21 check-views``
+       (83 items) at ``6a3bac7``; the sign-off's ``rebuilt`` check
+   * - DR-34
+     - Bit 11 of the slice's LAMBDA stuck at 0 survived the mutant check in
+       both grades, since no case had a CTU whose cost gap lay between the
+       rate terms at 0x3040 and 0x3840.
+     - medium
+     - The ``lambda`` case, found by ``model/gen_lambda_case.py``, in both
+       grades' runs.
+     - ``signoff run ... --only lock,design,bench,mutants`` for both grades
+       at ``c7b69f9``: 30 of 30 general, 20 of 20 control, the survivor
+       caught by ``test=lambda``

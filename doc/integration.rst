@@ -195,9 +195,16 @@ Both abstracts and both view constraints are release 1.0's byte for byte. If
 you integrated release 1.0 or 1.2, take again the Liberty views, netlist,
 parasitics and GDS of your grade, its clock latency and its power. Nothing
 in the floorplan, the pins, the grid connection or the constraints changes.
-At SS the 21-lane views of both modes read the setup slack of ``res_ready``
-8 ps better than the block does (66.1 against 58.1 ps in the functional
-mode): allow for it where your path to that pin is tight.
+
+Release 1.3.1 keeps release 1.3's layouts, so its netlists, parasitics, GDS,
+clock latency and power are release 1.3's. If you integrated release 1.3,
+take again the Liberty views of your grade, and take the shift views and
+both views' copies of the constraints for the first time. In the 21-lane
+functional views only the two setup tables of ``res_ready`` at each corner
+changed: release 1.3's SS view read that pin's setup slack 8 ps better than
+the block (66.1 against 58.1 ps), and release 1.3.1's reads 58.0 ps. The
+14-lane functional views are release 1.3's byte for byte. Nothing in the
+floorplan, the pins, the grid connection or the block's constraints changes.
 
 Release 1.2 rebuilt the 21-lane grade with a new clock tree and hold repair
 (``doc/release.rst``). Its abstract and view constraints are release 1.1's
@@ -316,6 +323,15 @@ mode:
 ``rst_n`` is held high while the chains shift. The block bounds its wire to
 one functional ``clk`` period without clock latency, as in the functional
 mode.
+
+Time your shift mode with ``ccalf_shift_ss.lib`` and ``ccalf_shift_ff.lib``
+of your grade, and your functional mode with ``ccalf_ss.lib`` and
+``ccalf_ff.lib`` with ``scan_en`` held at 0. Drive ``scan_en`` from a
+``clk`` register of your top (or a port timed against ``clk``), with its
+1.0 ns budget to the registers of both clocks, and drive ``scan_in[0]`` and
+``scan_in[1]`` against ``hclk``. Every ``scan_out`` leaves a ``clk``
+register. A pattern load takes as many shift cycles as the longest chain:
+728 with 14 lanes and 752 with 21 lanes (`Scan`_).
 
 The block's own shift constraints count the ``hclk`` chains' scan inputs
 from ``clk``. Since both clocks share their edges in this mode, the two
@@ -542,13 +558,13 @@ checks the following, in the functional and in the shift mode:
 ``rst_n`` is not compared, because the block bounds it without clock
 latency, which no Liberty arc carries.
 
-On the views of release 1.3's layouts the check passed for the 14-lane grade
-(78 checks). For the 21-lane grade, ``make LANES=21 check-views`` also
-compares its abstract with release 1.0's: the outline, every signal pin's
-direction, layer and rectangles, and the ``VDD`` and ``VSS`` shapes. It passed
-81 of 83 checks and failed on the setup slack of ``res_ready`` at SS, in both
-modes (`Speed grades`_). The largest differences between the views and the
-block, view minus block, were the same in both modes:
+On the views of release 1.3.1 (commit ``6a3bac7``, release 1.3's layouts)
+the check passed for the 14-lane grade (78 checks). For the 21-lane grade,
+``make LANES=21 check-views`` also compares its abstract with release 1.0's:
+the outline, every signal pin's direction, layer and rectangles, and the
+``VDD`` and ``VSS`` shapes. It passed 83 checks. The largest differences
+between the views and the block, view minus block, were the same in both
+modes (``runs/views-1.3.1.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -566,8 +582,8 @@ block, view minus block, were the same in both modes:
    * - Result stream
      - -0.6 / -0.2 ps
      - -0.4 / -0.2 ps
-     - +8.0 / -4.8 ps
-     - +3.6 / -1.2 ps
+     - -0.7 / -4.8 ps
+     - -0.4 / -1.2 ps
    * - Crossing bus
      - -0.9 / -0.3 ps
      - -0.5 / -0.3 ps
@@ -585,7 +601,14 @@ block, view minus block, were the same in both modes:
      - -2.0 / +1.7 ps
 
 Both modes' views share every arc but those of ``scan_en``, which read
-within 0.1 ps of the block in the shift mode. ``scan_in[0]`` and
+within 0.1 ps of the block in the shift mode. In release 1.3 the 21-lane SS
+view read ``res_ready``'s setup slack 8.0 ps better than the block, because
+the view writer does not follow the kit full adder's arc from ``CON`` to
+``SN``. The views are now written with every input's setup and hold margins
+measured by the path search, and a table that falls short of them is raised
+(``scripts/view_arcs.py``). In the 21-lane grade this raises the setup
+tables of ``res_ready``, which now reads 57.99 ps at SS against the block's
+58.11 ps. ``scan_in[0]`` and
 ``scan_in[1]``, compared against ``hclk``, also read within 0.1 ps. The
 pair's worst hold slack was 20.8 ps at SS and 4.5 ps at FF with 14 lanes, and
 25.4 ps and 6.5 ps with 21 lanes, in both modes.

@@ -1,3 +1,150 @@
+Release 1.3.1
+=============
+
+Release 1.3.1 closes three gaps in what the chip team takes from release 1.3.
+It changes no RTL, netlist or layout, so both grades keep release 1.3's DEF,
+netlist and synthesized-netlist digests (``doc/integration.rst``) and its
+recorded sign-off figures. The layouts' own constraints
+(``constraints/ccalf_func.sdc``, ``constraints/ccalf_shift.sdc``) are
+unchanged, and every change for the views lies in the views' copies of the
+constraints, the view flow and the view check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Layout
+     - ``make signoff RELEASE=1``
+   * - ``ccalf``, 14 lanes
+     - ``156437c``
+     - (release runs below)
+   * - ``ccalf-l21``, 21 lanes
+     - ``156437c``
+     - (release runs below)
+
+What changed
+------------
+
+* The 21-lane ``res_ready`` view. The view writer does not follow the kit
+  full adder's arc from its ``CON`` output to its ``SN`` output, so the setup
+  arc of ``res_ready`` left out the path through ``u_result_out.count[1]``
+  and read 8.08 ps short at SS. Each view session now measures every input's
+  setup and hold margins by the path search, and ``scripts/view_arcs.py``
+  raises any table of the view that falls short. It raises the two setup
+  tables of ``res_ready`` at each corner of the 21-lane grade and nothing in
+  the 14-lane grade, whose views stay byte for byte release 1.3's. The cause
+  and the two timing reports side by side are in ``runs/views-1.3.1.rst``.
+* Views of the scan shift mode. ``make handoff`` writes
+  ``ccalf_shift_ss.lib`` and ``ccalf_shift_ff.lib`` beside the functional
+  views, each corner in a session of its own, from
+  ``ccalf_views_shift.sdc``, a copy of the shift constraints without the
+  port drivers. Every ``scan_in`` and ``scan_en`` has setup and hold arcs to
+  its shift clock, and every ``scan_out`` a clock-to-output arc. The views'
+  copies of both modes count the scan inputs of the chains that start on
+  ``hclk`` registers (chains 0 and 1 in both grades) from ``hclk``.
+* The view check works per mode. In ``func`` it holds ``scan_en`` untimed,
+  and in ``shift`` it times ``scan_en`` against ``clk`` and ``hclk``. A port
+  whose arcs name another clock than its budget fails, and every scan port
+  must be compared, 48 in ``func`` and 49 in ``shift``. ``make check-views``
+  times the two-block top in both modes at SS and FF against the block's own
+  timing, with the same window (at most 5 ps better, 15 ps worse).
+* The bench case ``lambda`` (``model/gen_lambda_case.py``) for the last
+  surviving mutant, bit 11 of the slice's LAMBDA stuck at 0. It joins the
+  runs of both grades, so the 21-lane grade now has the 12 runs that the
+  sign-off allows. The locked bench and cases are unchanged.
+* ``make signoff RELEASE=1`` runs the whole sign-off with the release bars
+  and then the project's checks, as one command.
+
+The review of the plan added DR-27 to DR-34 to ``doc/design_review.rst``.
+
+Targets and figures
+-------------------
+
+The "before" figures are release 1.3's (``runs/release-1.3.rst`` and
+``doc/release.rst``, Release 1.3). The view checks ran on the release 1.3
+layouts at ``6a3bac7`` (``runs/views-1.3.1.rst``), and the mutant checks on
+``c7b69f9`` (``tests/bench/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ``ccalf`` 1.3
+     - ``ccalf`` 1.3.1
+     - ``ccalf-l21`` 1.3
+     - ``ccalf-l21`` 1.3.1
+   * - View check items (``make check-views``)
+     - every item
+     - 39 pass, ``func`` only
+     - 78 pass, 34 in each mode
+     - 43 of 44 pass, ``func`` only
+     - 83 pass, 34 in each mode
+   * - ``res_ready`` setup at SS, view against block
+     - at most +5 ps
+     - -0.6 ps (result group's largest)
+     - the same
+     - +7.96 ps (66.07 / 58.11)
+     - -0.12 ps (57.99 / 58.11)
+   * - Scan ports compared, ``func`` / ``shift``
+     - all
+     - 46 of 48 / none
+     - 48 / 49
+     - 46 of 48 / none
+     - 48 / 49
+   * - Mutants caught, general / control
+     - at least 26 of 30 / 14 of 20
+     - 29 / 20
+     - 30 / 20
+     - 29 / 20
+     - 30 / 20
+   * - Bench runs
+     - at most 12
+     - 10
+     - 11
+     - 11
+     - 12
+
+The view checks' largest differences by port group, mode and corner are in
+``doc/integration.rst`` (Checking the views). Both modes read the same
+differences for every group, since their views share every arc but those of
+``scan_en``, which reads within 0.1 ps of the block in ``shift``.
+
+Checks of release 1.3.1
+-----------------------
+
+* Release runs: (below).
+* ``make handoff`` and ``make LANES=21 handoff`` on the release 1.3 layouts
+  write views equal to those committed under ``handoff/``; the sign-off's
+  ``rebuilt`` check compares all seven files of each grade.
+* ``scripts/view_arcs.py`` was seen to fail on a margin file without
+  ``res_ready`` (4 tables without a measured margin), and the view check on a
+  copy of a shift view without the hold arc of ``scan_in[5]`` (3 items
+  failed) and on one whose ``scan_in[0]`` arcs named ``clk``
+  (``runs/views-1.3.1.rst``).
+
+Known weaknesses added in release 1.3.1
+---------------------------------------
+
+* ``scripts/view_arcs.py`` raises a table by the difference at zero slews and
+  keeps the writer's slope across slews. Where the missed path has another
+  slope, the view can still differ at large slews.
+* The views' copies of the constraints find the ``hclk`` chains with
+  ``get_fanout`` and ``all_registers``, so a timer without those commands
+  cannot read them.
+* That port delays do not enter the views was seen, not proven: the
+  functional views came out byte for byte the same from the old and the new
+  copy of the functional constraints.
+* The ``lambda`` run catches LAMBDA faults only near its own CTU (bits 11 to
+  13 cleared, or one of bits 17 to 23 set). The bench's time is near the
+  sign-off's 40 s budget, and one 14-lane run under load took 42 s.
+
+Open from release 1.3, with no new attempt:
+
+* The 21-lane grade keeps 3,582 hold buffers against at most 3,000.
+* The 14-lane grade's first global route overflows 108 edges against at most
+  61, all with free tracks.
+
 Release 1.3
 ===========
 

@@ -357,3 +357,21 @@ leave. Area is the standard-cell area without the SRAMs.
      - 108 / 24 edges
      - 0 beyond the stock rules
      - 12,625 / 13,103
+   * - ``views-1.3.1``
+     - ``6a3bac7``, release 1.3's layouts (``views-1.3.1.rst``)
+     - views of both modes, ``make check-views`` of both grades
+     - 78 / 83 view checks pass
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``mutants-1.3.1``
+     - ``c7b69f9`` (``tests/bench/README.rst``)
+     - bench and mutants of both grades
+     - 30 of 30 general, 20 of 20 control mutants
+     - 
+     - 
+     - 
+     - 
+     - 
