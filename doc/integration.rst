@@ -46,7 +46,9 @@ The abstract, the four Liberty files and both views' copies of the constraints
 are committed under ``handoff/``, and sign-off compares them with the ones
 that each build writes. The netlist, the parasitics and the GDS stay build
 products. Those of release 1.3's layouts (commit ``156437c``), in
-``build/ccalf/`` and ``build/ccalf-l21/``, are:
+``build/ccalf/`` and ``build/ccalf-l21/``, are the same in release 1.3.1,
+whose release runs rebuilt both from an empty build folder
+(``runs/release-1.3.1.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +56,9 @@ products. Those of release 1.3's layouts (commit ``156437c``), in
    * - File
      - Size
      - SHA-256
+   * - 14 lanes, ``ccalf.v`` (synthesized)
+     - 9,033,252 bytes
+     - ``a5ff68af5f5615790fd1089b250cded22485df874d607d95d6f745c1c80d87fe``
    * - 14 lanes, ``final.gds``
      - 122,925,088 bytes
      - differs between builds (write time)
@@ -63,6 +68,9 @@ products. Those of release 1.3's layouts (commit ``156437c``), in
    * - 14 lanes, ``final.def``
      - 108,758,257 bytes
      - ``cd2a68182e2a5895c6386adbd9d9dec1b89517503094d329aa222ca11e7ba96c``
+   * - 21 lanes, ``ccalf.v`` (synthesized)
+     - 9,365,177 bytes
+     - ``26ad94b6bbe5b55656af18ca43180b844a2e6c1bf47733848e8aa870d64be777``
    * - 21 lanes, ``final.gds``
      - 124,060,174 bytes
      - differs between builds (write time)

@@ -17,10 +17,12 @@ constraints, the view flow and the view check.
      - ``make signoff RELEASE=1``
    * - ``ccalf``, 14 lanes
      - ``156437c``
-     - (release runs below)
+     - SIGNOFF PASS, 30 checks, and every project check, at ``8564886``
+       (``runs/release-1.3.1.rst``)
    * - ``ccalf-l21``, 21 lanes
      - ``156437c``
-     - (release runs below)
+     - SIGNOFF PASS, 30 checks, and every project check, at ``8564886``
+       (``runs/release-1.3.1.rst``)
 
 What changed
 ------------
@@ -113,7 +115,14 @@ differences for every group, since their views share every arc but those of
 Checks of release 1.3.1
 -----------------------
 
-* Release runs: (below).
+* ``make signoff RELEASE=1`` and ``make LANES=21 signoff RELEASE=1`` at
+  ``8564886``, one after the other in a fresh clone with an empty build
+  folder: both layouts rebuilt with release 1.3's synthesized-netlist,
+  netlist and DEF digests, SIGNOFF PASS with 30 checks each and the record
+  check at 21 of 21, then every project check passing (78 and 83 view
+  checks), in 42.7 and 39.7 minutes (``runs/release-1.3.1.rst``).
+* CI: ``.ci/run`` on a fresh clone of ``6a3bac7`` with an empty home, 6 of
+  6 steps in 7.6 minutes.
 * ``make handoff`` and ``make LANES=21 handoff`` on the release 1.3 layouts
   write views equal to those committed under ``handoff/``; the sign-off's
   ``rebuilt`` check compares all seven files of each grade.
@@ -137,7 +146,8 @@ Known weaknesses added in release 1.3.1
   copy of the functional constraints.
 * The ``lambda`` run catches LAMBDA faults only near its own CTU (bits 11 to
   13 cleared, or one of bits 17 to 23 set). The bench's time is near the
-  sign-off's 40 s budget, and one 14-lane run under load took 42 s.
+  sign-off's 40 s budget: the 14-lane release run noted 43 s in all, which
+  the sign-off reports but does not fail.
 
 Open from release 1.3, with no new attempt:
 

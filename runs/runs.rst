@@ -375,3 +375,12 @@ leave. Area is the standard-cell area without the SRAMs.
      - 
      - 
      - 
+   * - ``release-1.3.1``
+     - ``8564886``, layouts built anew in a clean clone (``release-1.3.1.rst``)
+     - GDS and views, ``make signoff RELEASE=1``, both grades
+     - +43.6 / +38.8
+     - 0
+     - +5.7 / +7.4; 2,957 / 3,582 hold buffers
+     - 108 / 24 edges
+     - 0 beyond the stock rules
+     - 12,625 / 13,103

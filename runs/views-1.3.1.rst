@@ -44,13 +44,10 @@ cut to the data path and the check (the clock paths are the same trees):
          706.79  input external delay
            2.57  pipe0_res_ready (in)
          709.36  arrival at u_alf0/res_ready
-
-
-
-         6.08  clock network delay at u_alf0/clk
-       -27.00  uncertainty
-       -92.65  library setup time of the view
-        66.07  slack
+           6.08  clock network delay at u_alf0/clk
+         -27.00  uncertainty
+         -92.65  library setup time of the view
+          66.07  slack
 
 The view's setup arc at zero slews was 93.23 ps, while the path search gives
 101.31 ps for the same conditions (data delay from the pin, less the
