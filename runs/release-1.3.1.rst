@@ -116,3 +116,10 @@ two setup tables of ``res_ready`` in each of the four views, as at
 Not run at this release: ``make equivalence-final`` (the netlists are
 release 1.3's, proven equivalent there), DRC at further seeds, and a
 recording sign-off, since no figure moved.
+
+The mutant check of both release runs, from their ``report.json``::
+
+    ccalf      all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+    ccalf      control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+    ccalf-l21  all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+    ccalf-l21  control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
