@@ -65,7 +65,7 @@ $(BUILD)/place.sha256: $(BUILD)/scan.odb FORCE
 	$(call hash_inputs,$< flow/place.tcl flow/bus_stages.tcl flow/stitch.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
 $(BUILD)/cts.sha256: $(BUILD)/placed.odb FORCE
-	$(call hash_inputs,$< flow/cts.tcl flow/restitch.tcl flow/report_hold.tcl $(CTS_HOOK) $(FLOW_SCENES),$(PNR_VERSION))
+	$(call hash_inputs,$< flow/cts.tcl flow/spares.tcl flow/restitch.tcl flow/report_hold.tcl $(CTS_HOOK) $(FLOW_SCENES),$(PNR_VERSION))
 $(BUILD)/route.sha256: $(BUILD)/cts.odb FORCE
 	$(call hash_inputs,$< flow/route.tcl $(FLOW_SCENES),$(PNR_VERSION))
 $(BUILD)/eco.sha256: $(BUILD)/route.odb FORCE
@@ -135,6 +135,7 @@ handoff: $(BUILD)/final.gds
 	VIEW_MODE=shift VIEW_CORNER=ss $(PNR) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_shift_ss.log
 	VIEW_MODE=shift VIEW_CORNER=ff $(PNR) flow/handoff.tcl 2>&1 | tee $(BUILD)/handoff_shift_ff.log
 	sed -i '/generated-by:/d' $(HANDOFF)/ccalf.lef $(addprefix $(HANDOFF)/,$(VIEW_LIBS))
+	python3 scripts/spare_list.py --def $(BUILD)/final.def --out $(HANDOFF)/ccalf_spares.tsv
 	for view in ss ff shift_ss shift_ff; do \
 	    python3 scripts/view_arcs.py --liberty $(HANDOFF)/ccalf_$$view.lib --margins $(BUILD)/view_margins_$$view.tsv || exit 1; \
 	done
@@ -169,6 +170,12 @@ check-floorplan: $(BUILD)/placed.odb
 check-constraints: $(BUILD)/placed.odb
 	MODE=func $(PNR_STRICT) tools/check_constraints.tcl 2>&1 | tee $(BUILD)/check_func.log
 	MODE=shift $(PNR_STRICT) tools/check_constraints.tcl 2>&1 | tee $(BUILD)/check_shift.log
+
+# The same constraint check on the final layout, where the spare flops are the only unclocked registers
+.PHONY: check-constraints-final
+check-constraints-final: $(BUILD)/final.odb
+	STAGE=final MODE=func $(PNR_STRICT) tools/check_constraints.tcl 2>&1 | tee $(BUILD)/check_func_final.log
+	STAGE=final MODE=shift $(PNR_STRICT) tools/check_constraints.tcl 2>&1 | tee $(BUILD)/check_shift_final.log
 
 # Equivalence of the placed netlist with the RTL, run in the real folder with the inputs one level down
 EQUIV_DIR = $(realpath $(BUILD))/equivalence
@@ -249,7 +256,29 @@ ahb-reset:
 reset-fault:
 	LANES=$(LANES) bash scripts/gate_reset_fault.sh
 
-project-checks: check-final scan-sim reset-x ahb-reset enable-flops check-views
+project-checks: check-final scan-sim reset-x ahb-reset enable-flops check-views check-spares check-spares-faults \
+    check-constraints-final report-gates
+
+# Spare cells of the final layout: inputs on tie nets, none on a chain or a tree, full clusters within
+# reach of every point of the rows
+.PHONY: check-spares check-spares-faults
+check-spares: $(BUILD)/final.odb
+	$(PNR) flow/check_spares.tcl 2>&1 | tee $(BUILD)/check_spares.log
+
+# The spare check on a copy of the layout in memory with one fault planted, which it must fail each time
+SPARE_FAULTS := untied chain distance
+check-spares-faults: $(BUILD)/final.odb
+	@failed=0; for fault in $(SPARE_FAULTS); do \
+	    log=$(BUILD)/check_spares_$$fault.log; \
+	    if SPARE_FAULT=$$fault $(PNR) flow/check_spares.tcl > $$log 2>&1; then \
+	        echo "check-spares-faults: the check passed with the $$fault fault"; failed=$$((failed + 1)); \
+	    elif grep -q '^spares: FAIL' $$log; then \
+	        echo "check-spares-faults: the $$fault fault fails $$(grep -c '^spares: FAIL' $$log) items"; \
+	        grep '^spares: FAIL' $$log; \
+	    else \
+	        echo "check-spares-faults: the check with the $$fault fault stopped without a failed item"; failed=$$((failed + 1)); \
+	    fi; \
+	done; test $$failed -eq 0
 
 # Registers that load under an enable and keep a feedback multiplexer, against the listed exceptions
 .PHONY: enable-flops
@@ -258,10 +287,28 @@ enable-flops:
 	python3 scripts/enable_flops.py --lanes $(LANES) --list 2>&1 | tee $(BUILD)/enable_flops.txt
 
 # Everything from the RTL to the GDS and the views, the whole sign-off with its figures compared with
-# runs/signoff.csv, then the project's own checks. RELEASE=1 applies the release bars.
+# runs/signoff.csv, then the project's own checks, then the rehearsal of a metal-only ECO on the signed-off
+# layout with its own sign-off, whose verdict is reported apart. RELEASE=1 applies the release bars to
+# both. The sub-makes go through SUBMAKE, so that make -n prints them and runs nothing.
+SUBMAKE = $(MAKE) --no-print-directory
 signoff: handoff
-	status=0; signoff run $(CONFIG) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/full -j $(THREADS) || status=1; \
-	    $(MAKE) -k project-checks || status=1; exit $$status
+	@mkdir -p $(SIGNOFF_OUT)
+	status=0; signoff run $(CONFIG) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/full -j $(THREADS) 2>&1 \
+	    | tee $(SIGNOFF_OUT)/full.log || status=1; \
+	    $(SUBMAKE) -k project-checks || status=1; \
+	    if $(SUBMAKE) rehearsal; then echo "signoff: $(GRADE) rehearsal passed"; \
+	    else echo "signoff: $(GRADE) rehearsal FAILED"; status=1; fi; \
+	    echo "signoff: $(GRADE) $$(grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/full.log | tail -n 1)"; \
+	    echo "signoff: $(GRADE) rehearsal $$(grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/rehearsal.log | tail -n 1)"; \
+	    exit $$status
+
+# The rehearsal: the ECO on a copy of the RTL and model, the copy resynthesized, the ECO stage on the
+# final layout, and the whole sign-off of the result against the copy
+REHEARSAL_CONFIG := signoff/$(GRADE)-rehearsal.toml
+.PHONY: rehearsal
+rehearsal: rehearsal-source rehearsal-synth eco-metal
+	signoff run $(REHEARSAL_CONFIG) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/rehearsal -j $(THREADS) \
+	    2>&1 | tee $(SIGNOFF_OUT)/rehearsal.log
 
 # Write a whole sign-off's figures into runs/signoff.csv, after a change that is meant to move them
 .PHONY: record

@@ -26,6 +26,7 @@ set cell_area 0.0
 set macro_area 0.0
 set cells 0
 set slvt 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -37,6 +38,11 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
     if {$name eq $tap_cell} continue
+    # Spares are all in the main flavour, so they stay out of the share
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+    }
     incr cells
     if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
 }
@@ -48,7 +54,7 @@ check [expr {$used >= $utilization - 0.02 && $used <= $utilization + 0.12}] \
 
 # SLVT share of the logic cells
 set share [expr {double($slvt) / $cells}]
-check [expr {$share <= 0.25}] [format "SLVT cells %d of %d (%.1f%%), at most 25%%" $slvt $cells [expr {100 * $share}]]
+check [expr {$share <= 0.25}] [format "SLVT cells %d of %d (%.1f%%), at most 25%%, %d spare cells apart" $slvt $cells [expr {100 * $share}] $spares]
 
 # Follow each chain from its scan_in port, counting flops and inversions on the way to scan_out
 proc follow {net} {
@@ -79,9 +85,12 @@ proc follow {net} {
     return [list none "" 0]
 }
 
+# Spare flops stand apart: no chain may reach one
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
 }
 set lengths {}
 set parities {}
@@ -96,6 +105,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lassign [follow $net] end item inverted
         set parity [expr {$parity ^ $inverted}]
         if {$end ne "flop"} break
+        if {[string match spare_* [$item getName]]} {
+            set end spare
+            break
+        }
         incr length
         set parity [expr {$parity ^ 1}]
         set net [[$item findITerm QN] getNet]
@@ -108,7 +121,7 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 check [expr {[llength $broken] == 0}] "$scan_chains chains run from scan_in to their own scan_out [join $broken {, }]"
 check [expr {$longest - $shortest <= 1}] "chains of $shortest to $longest flops, within one"
-check [expr {[tcl::mathop::+ {*}$lengths] == $scan_flops}] "chains cover all $scan_flops scan flops"
+check [expr {[tcl::mathop::+ {*}$lengths] == $scan_flops}] "chains cover all $scan_flops scan flops, and none of the $spare_flops spare flops"
 
 # Write the chains for the shift simulation
 file mkdir [file dirname $chain_file]

@@ -13,6 +13,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 
+# Insert the spare clusters first, with every logic cell held where placement left it
+source flow/spares.tcl
+
 # Buffer the ports, then scan_en and the other nets over their limits. scan_en is held by case analysis
 # in functional mode, so it needs -case_ports to get a tree at all.
 buffer_ports

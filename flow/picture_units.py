@@ -27,6 +27,8 @@ GROW = 0.3
 PHYSICAL = re.compile(r"^(TAPCELL|DECAP|FILLER)")
 SRAM_NAME = re.compile(r"u_(lb|st)([0-9])\.u_ram$")
 STAGE_NAME = re.compile(r"^u_refbus\.stage_([ab])_")
+SPARE_NAME = re.compile(r"^spare_(c[0-9]+)_")
+SPARE_COLOUR = "#39e639"
 
 # Read the cell sizes and output pins from the LEFs
 sizes = {}
@@ -116,10 +118,16 @@ unit_names = [unit for unit, _ in UNITS]
 classes = [None] * len(names)
 srams = {}
 stages = []
+clusters = collections.defaultdict(list)
 for number, name in enumerate(names):
     master = masters[number]
     if PHYSICAL.match(master):
         classes[number] = "physical"
+        continue
+    match = SPARE_NAME.match(name)
+    if match:
+        clusters[match.group(1)].append(boxes[number])
+        classes[number] = "spare"
         continue
     match = SRAM_NAME.search(name)
     if match:
@@ -187,6 +195,7 @@ counts = collections.Counter(classes)
 for unit in unit_names + [BUFFERS]:
     print(f"units: {unit:<10} {counts[unit]:6d} cells")
 print(f"units: {unplaced} unnamed cells reach no unit and are drawn as buffers")
+print(f"units: {counts['spare']} spare cells in {len(clusters)} clusters")
 
 # Paint layers, bottom first: fill colour, and frame colour and width for outlined shapes
 layout = pya.Layout()
@@ -194,7 +203,8 @@ layout.dbu = 0.001
 top = layout.create_cell("ccalf_units")
 colours = dict(UNITS, **{BUFFERS: BUFFER_COLOUR})
 paints = [(cls, colours[cls], None) for cls in [BUFFERS] + unit_names]
-paints += [("sram", "#eeeeee", INK), ("stage", "#000000", None), ("backing", "#ffffff", None),
+paints += [("sram", "#eeeeee", INK), ("stage", "#000000", None), ("cluster", SPARE_COLOUR, INK),
+           ("backing", "#ffffff", None),
            ("ink", INK, None), ("frame", INK, None)]
 layers = {name: layout.layer(number + 1, 0) for number, (name, _, _) in enumerate(paints)}
 
@@ -221,6 +231,14 @@ for stage, column in sorted(columns.items()):
     top.shapes(layers["ink"]).insert(label)
     top.shapes(layers["backing"]).insert(label.bbox().enlarged(800, 800))
 
+# Mark each spare cluster by a square of 4 um around the middle of its cells
+for cluster, cells in sorted(clusters.items()):
+    bound = pya.DBox()
+    for box in cells:
+        bound += box
+    middle = bound.center()
+    top.shapes(layers["cluster"]).insert(pya.DBox(middle.x - 2.0, middle.y - 2.0, middle.x + 2.0, middle.y + 2.0))
+
 # Label the SRAMs and outline the die
 for name, box in srams.items():
     top.shapes(layers["sram"]).insert(box)
@@ -231,12 +249,13 @@ for name, box in srams.items():
 corners = [die.p1, pya.DPoint(die.left, die.top), die.p2, pya.DPoint(die.right, die.bottom), die.p1]
 top.shapes(layers["frame"]).insert(pya.DPath(corners, 0.4))
 
-# Add the legend below the die, three rows of four
-for number, cls in enumerate(unit_names + [BUFFERS]):
-    x = die.left + (number // 3) * (die.width() + 4.0) / 4
+# Add the legend below the die, in three rows
+legend = unit_names + [BUFFERS] + (["cluster"] if clusters else [])
+for number, cls in enumerate(legend):
+    x = die.left + (number // 3) * (die.width() + 4.0) / 5
     y = die.bottom - 10.0 - (number % 3) * 9.0
     top.shapes(layers[cls]).insert(pya.DBox(x, y, x + 6.0, y + 6.0))
-    label = text.text(cls, layout.dbu, 5.5)
+    label = text.text("spare cluster" if cls == "cluster" else cls, layout.dbu, 5.5)
     label.move(int((x + 8.5) / layout.dbu), int((y + 0.3) / layout.dbu))
     top.shapes(layers["ink"]).insert(label)
 

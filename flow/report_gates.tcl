@@ -40,11 +40,24 @@ proc gate_sinks {inst} {
 }
 
 # Time each gate's enable at SS in functional mode
+# Spare gates have their pins tied low, so they are counted apart and their ties checked
 set rows {}
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match ICG* $master]} continue
     set name [$inst getName]
+    if {[string match spare_* $name]} {
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal]} continue
+            set driver [lindex [lmap pin [[$term getNet] getITerms] { if {[$pin isOutputSignal]} { $pin getInst } else continue }] 0]
+            if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} {
+                error "report_gates: spare clock gate $name has [[$term getMTerm] getName] off its tie net"
+            }
+        }
+        incr spares
+        continue
+    }
     set paths [find_timing_paths -path_delay max -to [get_pins $name/ENA]]
     if {![llength $paths]} { error "report_gates: no timed path to $name/ENA" }
     set path [lindex $paths 0]
@@ -62,8 +75,8 @@ foreach row $rows {
 }
 set lines [list \
     "Clock gates of $stage.odb by enable setup slack at SS, functional mode ($timing)" \
-    [format "%d gates, worst enable slack %.1f ps, %d under 0 ps, %d under 25 ps" \
-        [llength $rows] [lindex $rows 0 0] $under_zero $under_guard] \
+    [format "%d gates, worst enable slack %.1f ps, %d under 0 ps, %d under 25 ps, %d spare gates apart with their pins tied" \
+        [llength $rows] [lindex $rows 0 0] $under_zero $under_guard $spares] \
     "" [format "%9s  %-20s %6s  %s" "slack ps" cell sinks "gate <- worst enable start"]]
 foreach row $rows {
     lassign $row slack name master sinks start

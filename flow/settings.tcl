@@ -98,6 +98,27 @@ set place_density 0.42
 # Fast corner, for hold repair and the fast views
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
 
+# Spare cells
+# A cluster holds what a logic fix draws on, in the main flavour: inverters and buffers (BUFx4 the strong
+# one), NAND2, NOR2, AOI22, AO22 (with an inverter, the kit's stand-in for a 2:1 multiplexer), OAI22,
+# XOR2, XNOR2 and one scan flop of the design's kind. Every fourth cluster also holds a clock gate, the one
+# cell that layout_dont_use lists and the spares may still take. Clusters stand at most spare_radius
+# from every point of their cell of the grid, which leaves 1.5 um of the specification's 15 um for
+# legalization around the cluster point.
+set spare_cluster {
+    inv INVx1_ASAP7_75t_L inv INVx1_ASAP7_75t_L inv INVx2_ASAP7_75t_L
+    buf BUFx2_ASAP7_75t_L buf BUFx4_ASAP7_75t_L
+    nand NAND2x1_ASAP7_75t_L nand NAND2x1_ASAP7_75t_L nor NOR2x1_ASAP7_75t_L nor NOR2x1_ASAP7_75t_L
+    aoi AOI22x1_ASAP7_75t_L ao AO22x1_ASAP7_75t_L oai OAI22x1_ASAP7_75t_L
+    xor XOR2x1_ASAP7_75t_L xnor XNOR2x1_ASAP7_75t_L
+    flop SDFHx1_ASAP7_75t_L
+}
+set spare_gate_cell ICGx1_ASAP7_75t_L
+set spare_gate_every 4
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_radius 13.5
+set spare_reach 15.0
+
 # Clock trees and repair
 set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
