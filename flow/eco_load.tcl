@@ -1,0 +1,54 @@
+# ccalf metal-only ECO database, netlist and timing
+
+source flow/settings.tcl
+set eco_dir $::env(ECO_DIR)
+
+# Load both corners and both modes on the spliced DEF
+foreach lib [concat $slow_libs $fast_libs [list $sram_lib]] { read_liberty $lib }
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_lef $sram_lef
+read_def $eco_dir/eco.def
+set block [ord::get_db_block]
+
+# Restore the dont_touch marks, which DEF does not carry
+set file [open $eco_dir/dont_touch.txt]
+set marks 0
+foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    lassign $line kind name
+    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object eq "NULL"} { error "eco-load: $kind $name of the release is not in eco.def" }
+    $object setDoNotTouch 1
+    incr marks
+}
+close $file
+puts "eco-load: $marks dont_touch marks restored"
+
+# Write the database and the netlist
+write_db $eco_dir/eco.odb
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $eco_dir/eco.v
+
+# Time the extracted wires at both corners, as the final stage does
+set ::clock_tree_built 1
+source flow/scenes.tcl
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+foreach scene {ss_func ff_func ss_shift ff_shift} {
+    puts "eco-load: worst paths of $scene"
+    report_checks -scenes $scene -path_delay min_max -format end -group_path_count 1
+}
+
+# Time the paths through the changed nets
+set file [open $eco_dir/changed_nets.txt]
+set changed [get_nets [split [string trim [read $file]] \n]]
+close $file
+report_checks -through $changed -path_delay max -digits 1 > $eco_dir/eco_paths.txt
+report_checks -through $changed -path_delay min -digits 1 > $eco_dir/eco_hold.txt
