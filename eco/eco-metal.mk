@@ -27,7 +27,7 @@ define eco_metal_step
 endef
 
 $(ECO_METAL_OUT) &: $(ECO_METAL)/eco-metal.sha256
-	@rm -f $(ECO_METAL_OUT) $(ECO_METAL)/patched.def $(ECO_METAL)/routed.def
+	@rm -f $(ECO_METAL_OUT) $(addprefix $(ECO_METAL)/,patched.def routed.def dont_touch.txt eco_route_drc.rpt eco_paths.txt eco_hold.txt)
 	@echo "eco-metal: $(ECO) on $(BUILD)/final.odb" | tee $(ECO_METAL_LOG)
 	@$(call eco_metal_step,select and connect,ECO_FILE=$(ECO) ECO_DIR=$(ECO_METAL) $(PNR) flow/eco_metal.tcl)
 	@$(call eco_metal_step,route,ECO_DIR=$(ECO_METAL) $(PNR) flow/eco_route.tcl)

@@ -182,7 +182,7 @@ proc nearest_clock {inst line} {
     foreach other [$block getInsts] {
         if {[string match spare_* [$other getName]]} continue
         set master [$other getMaster]
-        if {![$master isSequential]} continue
+        if {![$master isSequential] || [$master isBlock] || [$master findMTerm GCLK] ne "NULL"} continue
         foreach iterm [$other getITerms] {
             if {[$iterm getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
             set net [$iterm getNet]
