@@ -41,6 +41,10 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "eco-load: worst setup %.1f ps, worst hold %.1f ps over both corners and modes%s" $setup $hold \
+    [expr {$setup < 0 || $hold < 0 ? ", which the change must mend before sign-off" : ""}]]
 foreach scene {ss_func ff_func ss_shift ff_shift} {
     puts "eco-load: worst paths of $scene"
     report_checks -scenes $scene -path_delay min_max -format end -group_path_count 1
