@@ -105,9 +105,9 @@ Steps
      - ``scripts/splice_def.py``
      - ``eco.def``
      - 7 to 9 s
-   * - Database and timing
+   * - Database, rule check and timing
      - ``flow/eco_load.tcl``
-     - ``eco.odb``, ``eco.v``, ``eco_paths.txt``, ``eco_hold.txt``
+     - ``eco.odb``, ``eco.v``, ``eco_drc.rpt``, ``eco_paths.txt``, ``eco_hold.txt``
      - 17 to 20 s
    * - Stream
      - ``flow/stream.py``
@@ -133,7 +133,9 @@ Checks
 ------
 
 The splice fails unless every changed net appears exactly once, with the pins of ``patched.def`` and a
-route, and every other byte of ``eco.def`` is as in ``patched.def``. ``flow/eco_gds_vias.py`` fails where
+route, and every other byte of ``eco.def`` is as in ``patched.def``. The router's own check then runs on
+the whole of ``eco.def`` read back, with every net as ordinary wiring, and fails on any violation, such as
+a rerouted wire that shorts a neighbour. ``flow/eco_gds_vias.py`` fails where
 a via of a changed net has no cut shape in ``eco.gds``, which happens when the stream loses the LEF's
 vias. ``scripts/check_eco_def.py`` compares ``eco.def`` with the release's ``final.def`` and fails on a
 component added, removed, moved or resized, a changed pin or supply wire, a changed via definition or

@@ -27,13 +27,13 @@ define eco_metal_step
 endef
 
 $(ECO_METAL_OUT) &: $(ECO_METAL)/eco-metal.sha256
-	@rm -f $(ECO_METAL_OUT) $(addprefix $(ECO_METAL)/,patched.def routed.def dont_touch.txt eco_route_drc.rpt eco_paths.txt eco_hold.txt)
+	@rm -f $(ECO_METAL_OUT) $(addprefix $(ECO_METAL)/,patched.def routed.def dont_touch.txt eco_route_drc.rpt eco_drc.rpt eco_paths.txt eco_hold.txt)
 	@echo "eco-metal: $(ECO) on $(BUILD)/final.odb" | tee $(ECO_METAL_LOG)
 	@$(call eco_metal_step,select and connect,ECO_FILE=$(ECO) ECO_DIR=$(ECO_METAL) $(PNR) flow/eco_metal.tcl)
 	@$(call eco_metal_step,route,ECO_DIR=$(ECO_METAL) $(PNR) flow/eco_route.tcl)
 	@$(call eco_metal_step,splice,python3 scripts/splice_def.py --patched $(ECO_METAL)/patched.def \
 	    --routed $(ECO_METAL)/routed.def --nets $(ECO_METAL)/changed_nets.txt --out $(ECO_METAL)/eco.def)
-	@$(call eco_metal_step,database and timing,ECO_DIR=$(ECO_METAL) $(PNR) flow/eco_load.tcl)
+	@$(call eco_metal_step,database rule check and timing,ECO_DIR=$(ECO_METAL) $(PNR) flow/eco_load.tcl)
 	@$(call eco_metal_step,stream,klayout -zz -r flow/stream.py -rd lyt=$(KIT_LYT) -rd design=$(ECO_METAL)/eco.def \
 	    -rd top_name=ccalf -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd allow_empty='fakeram7_.*' \
 	    -rd output=$(ECO_METAL)/eco.gds)

@@ -29,6 +29,19 @@ puts "eco-load: $marks dont_touch marks restored"
 write_db $eco_dir/eco.odb
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $eco_dir/eco.v
 
+# Check the whole spliced layout against the routing rules, since the route saw every other net only as
+# special wiring
+set bottom [lindex [split $signal_layers -] 0]
+set top [lindex [split $signal_layers -] 1]
+file delete $eco_dir/eco_drc.rpt
+detailed_route -check_only -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $eco_dir/eco_drc.rpt -verbose 1
+if {![file exists $eco_dir/eco_drc.rpt]} { error "eco-load: the rule check wrote no report" }
+set file [open $eco_dir/eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+puts "eco-load: $violations routing violations in eco.def"
+if {$violations} { error "eco-load: eco.def breaks the routing rules, see $eco_dir/eco_drc.rpt" }
+
 # Time the extracted wires at both corners, as the final stage does
 set ::clock_tree_built 1
 source flow/scenes.tcl
