@@ -100,8 +100,7 @@ for section in ("COMPONENTS", "PINS", "SPECIALNETS"):
             failures.append(f"{len(names)} {section.lower()} {label}")
 if eco["VIAS"] != release["VIAS"]:
     failures.append("the via definitions differ")
-head_lines = [line for line in release["head"].splitlines() if not line.startswith("NETS ")]
-if head_lines != [line for line in eco["head"].splitlines() if not line.startswith("NETS ")]:
+if eco["head"] != release["head"]:
     failures.append("the header (rows, tracks, rules) differs")
 
 # Nets whose pins or wiring changed, by layer
