@@ -42,3 +42,9 @@ $(ECO_METAL_OUT) &: $(ECO_METAL)/eco-metal.sha256
 	@$(call eco_metal_step,check against the release,python3 scripts/check_eco_def.py --release $(BUILD)/final.def \
 	    --eco $(ECO_METAL)/eco.def --lef $(TECH_LEF) --nets $(ECO_METAL)/changed_nets.txt)
 	@touch $(ECO_METAL_OUT)
+
+# The splice and the release check on small DEF files, in the test command
+.PHONY: eco-tests
+eco-tests:
+	python3 -m unittest discover -s tests/eco -v
+CI_STEPS += eco-tests
