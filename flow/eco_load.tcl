@@ -16,7 +16,8 @@ set file [open $eco_dir/dont_touch.txt]
 set marks 0
 foreach line [split [string trim [read $file]] \n] {
     if {$line eq ""} continue
-    lassign $line kind name
+    set kind [lindex [split $line " "] 0]
+    set name [string range $line [expr {[string length $kind] + 1}] end]
     set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
     if {$object eq "NULL"} { error "eco-load: $kind $name of the release is not in eco.def" }
     $object setDoNotTouch 1
@@ -65,7 +66,12 @@ foreach scene {ss_func ff_func ss_shift ff_shift} {
 
 # Time the paths through the changed nets
 set file [open $eco_dir/changed_nets.txt]
-set changed [get_nets [split [string trim [read $file]] \n]]
+set changed {}
+foreach name [split [string trim [read $file]] \n] {
+    set net [get_nets -quiet $name]
+    if {![llength $net]} { error "eco-load: changed net $name is not in the timing graph" }
+    lappend changed $net
+}
 close $file
 report_checks -through $changed -path_delay max -digits 1 > $eco_dir/eco_paths.txt
 report_checks -through $changed -path_delay min -digits 1 > $eco_dir/eco_hold.txt
