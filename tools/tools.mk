@@ -25,3 +25,6 @@ EQUIV_TEMPLATE = tools/eqcheck.yaml
 # Simulation in four states, netlists without their timing
 SIM = poppy sim --timescale 1ns/1ps --seed 1
 SIM_NETLIST = $(SIM) -nospecify
+
+# Synthesis of sources in another folder, such as a patched copy: $(call SYNTH_INTO,folder,sources)
+SYNTH_INTO = LANES=$(LANES) SYNTH_DIR=$(1) SYNTH_SOURCES="$(2)" gatesyn tools/synth.tcl
