@@ -356,3 +356,6 @@ report-units: $(BUILD)/$(REPORT_STAGE).odb
 
 report-setup: $(BUILD)/$(REPORT_STAGE).odb
 	STAGE=$(REPORT_STAGE) $(PNR) flow/report_setup.tcl 2>&1 | tee $(BUILD)/report_setup_$(REPORT_STAGE).log
+
+# Rehearsal of a metal-only ECO on a patched copy of the sources
+include eco/rehearsal.mk
