@@ -138,7 +138,7 @@ Results
      - equivalent
    * - Released netlist without the ECO against the copy's RTL
      - not proved, with ``candidate[3]`` named as the point that differs
-     - not run
+     - not proved, with no point named
    * - Lock, design and bench on the copy
      - pass, 11 runs
      - pass, 12 runs
@@ -156,4 +156,12 @@ count moves from 66,901 to 66,329 in the 14-lane grade and from 69,389 to
 70,300 in the 21-lane one. The unpatched sources synthesize to the released
 14-lane netlist byte for byte, so the difference comes from the change.
 
-The layout stage and the rehearsal's whole sign-off were not run here.
+Both proofs without the ECO end when the search for a relation between the
+registers runs out of its budget (about 1,230 s of the job's 1,800 s), and
+both exit with status 2, which stops ``make``. The proofs with the ECO take
+about 90 s.
+
+``scripts/apply_eco_netlist.py`` also applies the description to the
+released ``final.v`` of both grades, which gives the reference for the
+netlist of the ECO stage, but that netlist was not proved. The layout stage
+and the rehearsal's whole sign-off were not run.

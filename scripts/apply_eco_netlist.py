@@ -21,7 +21,7 @@ KINDS = {
     "icg": ("ICGx1", ["CLK", "ENA", "SE"], "GCLK"),
 }
 SUFFIX = "_ASAP7_75t_L"
-INSTANCE = re.compile(r"^  (\w+) (\\\S+ |[\w$.\[\]]+) *\((.*?)\);", re.M | re.S)
+INSTANCE = re.compile(r"^ +(?!module\b)(\w+) +(\\\S+ |[\w$.\[\]]+) *\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()]*?)\s*\)")
 
 

@@ -6,7 +6,7 @@ import collections
 import re
 import sys
 
-INSTANCE = re.compile(r"^  (\w+) (\\\S+ |[\w$.\[\]]+) *\(", re.M)
+INSTANCE = re.compile(r"^ +(?!module\b)(\w+) +(\\\S+ |[\w$.\[\]]+) *\(", re.M)
 REGISTER = re.compile(r"^(DFF|SDF|ICG)")
 
 
