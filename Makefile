@@ -406,3 +406,6 @@ report-setup: $(BUILD)/$(REPORT_STAGE).odb
 
 # Metal-only ECO stage
 include eco/eco-metal.mk
+
+# Rehearsal of a metal-only ECO on a patched copy of the sources
+include eco/rehearsal.mk
