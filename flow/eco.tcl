@@ -71,8 +71,23 @@ if {$port_hold_check} {
     puts "eco: [dict size $port_ends] input ends under the hold margin at FF alone"
 }
 
-# Edit only where the extracted layout misses setup, the hold margin of the ECO or a clock target
-if {$setup >= 0 && $hold >= $eco_hold_margin && ![dict size $port_ends] && $skew <= $clock_skew_target && $hclk_offset <= $hclk_offset_target} {
+# Ports whose buffer repair has rebuilt into logic. Sign-off wants a buffer between every port that
+# switches and the logic, so each of these gets one back beside its pin.
+set bare_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach term [$net getITerms] {
+        if {![regexp {^(BUF|INV|HB)} [[[$term getInst] getMaster] getName]]} {
+            lappend bare_ports $bterm
+            break
+        }
+    }
+}
+puts "eco: [llength $bare_ports] ports meet logic with no buffer between [lmap bterm $bare_ports { $bterm getName }]"
+
+# Edit only where the extracted layout misses setup, the hold margin of the ECO, a clock target or a port buffer
+if {$setup >= 0 && $hold >= $eco_hold_margin && ![dict size $port_ends] && $skew <= $clock_skew_target && $hclk_offset <= $hclk_offset_target && ![llength $bare_ports]} {
     puts "eco: nothing to mend"
     write_db $build_dir/eco.odb
     exit
@@ -86,6 +101,17 @@ set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getMaster] }
 remove_fillers
 global_route -start_incremental
+
+# Buffer the bare ports at their pins
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm $bare_ports {
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set buffer [insert_buffer -buffer_cell $eco_hold_cell -net [$bterm getNet] -location $location \
+        -buffer_name eco_port_[regsub -all {\W} $name _] -net_name eco_port_[regsub -all {\W} $name _]_net]
+    puts "eco: $name buffered by [$buffer getName]"
+}
 
 # Speed up the leaves whose last register is late by one size of the tree's buffers, or of the kit's clock
 # gates, and time them again on the extracted wires, for up to four rounds. Where a late leaf's own cell is
