@@ -9,13 +9,15 @@ from collections import defaultdict
 from pathlib import Path
 
 KINDS = ("internal", "switching", "leakage", "clock", "sequential", "combinational", "macro")
-CLASSES = ("clock tree", "clock gates", "registers", "hold buffers", "SRAMs (Liberty)", "other logic")
+CLASSES = ("clock tree", "clock gates", "registers", "hold buffers", "spares", "SRAMs (Liberty)", "other logic")
 REGISTER_PREFIXES = ("SDF", "DFF", "DHL", "DLL")
 TREE_NAMES = re.compile(r"^(clkbuf|hclk_delay_)|_clk(branch|pad|lead)_")
 ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 
 
 def cell_class(name, cell):
+    if name.startswith("spare_"):
+        return "spares"
     if cell.startswith("fakeram"):
         return "SRAMs (Liberty)"
     if cell.startswith("ICG"):
