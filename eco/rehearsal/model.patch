@@ -3,12 +3,11 @@ It is applied to a copy of the model in the build folder, together with the
 RTL patch of the same rehearsal, and the copy's expected results are
 written again from it.
 
-From the second pass on, the Cr decision offers no CTU filter 4, which
+From the second pass on, the Cr decision offers no CTU filter 3, which
 keeps its place in the rate of the other filters. select takes a flag per
-candidate for this, and decide_component takes the component. Bench runs
-whose Cr decision runs more than one pass and ends with a CTU in class 4
-see the change: 8 of 1,471 words of workload, 13 of 729 of config, 3 of 184
-of enable and 6 of 869 of short_slice.
+candidate for this, and decide_component takes the component. The workload
+run, whose Cr decision runs more than one pass and ends with a CTU in
+class 3, sees the change in 8 of its 1,471 words.
 
 --- a/model/ccalf_model.py
 +++ b/model/ccalf_model.py
@@ -43,7 +42,7 @@ of enable and 6 of 869 of short_slice.
      stats holds one list per CTU, the 28 R values followed by the 7 E values
      of the component. A list given as trace receives a PassTrace per pass.
 +    From the second pass on, the Cr decision (component 1) offers no CTU
-+    filter 4.
++    filter 3.
      """
      count = len(stats)
      classes = [(n % 4) + 1 for n in range(count)]
@@ -51,7 +50,7 @@ of enable and 6 of 869 of short_slice.
  
          # Select a class for every CTU
          candidates = [k for k in range(1, 5) if any(filters[k])]
-+        offered = [not (component == 1 and p > 1 and k == 4) for k in candidates]
++        offered = [not (component == 1 and p > 1 and k == 3) for k in candidates]
          chosen = [candidates[m - 1] if m else 0
 -                  for m in (select(s[:R_COUNT], s[R_COUNT:], [filters[k] for k in candidates], lam)
 +                  for m in (select(s[:R_COUNT], s[R_COUNT:], [filters[k] for k in candidates], lam,
