@@ -118,7 +118,7 @@ def main():
     print()
     print("Per-instance power by unit and class, mW, then the count of instances. Logic cells and the cells")
     print("that the layout adds carry no unit in their names, so they stand in the first row.")
-    heads = ("clock tree", "gates", "registers", "hold", "SRAM lib", "other")
+    heads = ("clock tree", "gates", "registers", "hold", "spares", "SRAM lib", "other")
     print(f"  {'unit':30s}" + "".join(f" {head:>10s}" for head in heads) + f" {'all':>10s}")
     units = sorted((unit for unit in table if unit != "total"), key=lambda unit: -sum(table[unit].values()))
     for unit in units + ["total"]:
