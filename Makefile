@@ -6,6 +6,8 @@ SHELL := /bin/bash
 # Speed grade by lane count: release 1.0 is the 14-lane grade ccalf, and LANES=21 builds ccalf-l21
 LANES ?= 14
 THREADS ?= 8
+# Jobs of the sign-off command, which run its checks side by side and do not change their results
+SIGNOFF_JOBS ?= $(THREADS)
 GRADE := $(if $(filter 14,$(LANES)),ccalf,ccalf-l$(LANES))
 DESIGN_FILE := $(if $(filter 14,$(LANES)),design.json,design-l$(LANES).json)
 CONFIG := signoff/$(GRADE).toml
@@ -293,7 +295,7 @@ enable-flops:
 SUBMAKE = $(MAKE) --no-print-directory
 signoff: handoff
 	@mkdir -p $(SIGNOFF_OUT)
-	status=0; signoff run $(CONFIG) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/full -j $(THREADS) 2>&1 \
+	status=0; signoff run $(CONFIG) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) 2>&1 \
 	    | tee $(SIGNOFF_OUT)/full.log || status=1; \
 	    $(SUBMAKE) -k project-checks || status=1; \
 	    if $(SUBMAKE) rehearsal; then echo "signoff: $(GRADE) rehearsal passed"; \
@@ -307,13 +309,20 @@ signoff: handoff
 REHEARSAL_CONFIG := signoff/$(GRADE)-rehearsal.toml
 .PHONY: rehearsal
 rehearsal: rehearsal-source rehearsal-synth eco-metal
-	signoff run $(REHEARSAL_CONFIG) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/rehearsal -j $(THREADS) \
+	signoff run $(REHEARSAL_CONFIG) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/rehearsal -j $(SIGNOFF_JOBS) \
 	    2>&1 | tee $(SIGNOFF_OUT)/rehearsal.log
+
+# Write the rehearsal's figures into runs/signoff.csv, from the checks that give the recorded figures
+REHEARSAL_RECORDED := lock,design,bench,size,placement,routing,power,slack,constrained,exceptions,frozen,goals
+.PHONY: record-rehearsal
+record-rehearsal: rehearsal-source rehearsal-synth eco-metal
+	signoff run $(REHEARSAL_CONFIG) --record --only $(REHEARSAL_RECORDED) --out $(SIGNOFF_OUT)/rehearsal-record \
+	    -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_OUT)/rehearsal-record.log
 
 # Write a whole sign-off's figures into runs/signoff.csv, after a change that is meant to move them
 .PHONY: record
 record: handoff
-	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/record -j $(THREADS)
+	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)/record -j $(SIGNOFF_JOBS)
 
 clean-flow:
 	rm -rf $(BUILD)
