@@ -71,6 +71,11 @@ committed = "handoff/ccalf-l21/ccalf_shift_ff.lib"
 built = "build/ccalf-l21/handoff/ccalf_views_shift.sdc"
 committed = "handoff/ccalf-l21/ccalf_views_shift.sdc"
 
+# Spare cells of the final layout, listed from its DEF
+[[rebuilt]]
+built = "build/ccalf-l21/handoff/ccalf_spares.tsv"
+committed = "handoff/ccalf-l21/ccalf_spares.tsv"
+
 [power]
 workload = "test=workload,lanes=21"
 

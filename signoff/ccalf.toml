@@ -70,6 +70,11 @@ committed = "handoff/ccalf_shift_ff.lib"
 built = "build/ccalf/handoff/ccalf_views_shift.sdc"
 committed = "handoff/ccalf_views_shift.sdc"
 
+# Spare cells of the final layout, listed from its DEF
+[[rebuilt]]
+built = "build/ccalf/handoff/ccalf_spares.tsv"
+committed = "handoff/ccalf_spares.tsv"
+
 [power]
 workload = "test=workload,lanes=14"
 
