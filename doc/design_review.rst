@@ -447,3 +447,86 @@ are the three gaps of release 1.3 that the release closes.
      - ``signoff run ... --only lock,design,bench,mutants`` for both grades
        at ``c7b69f9``: 30 of 30 general, 20 of 20 control, the survivor
        caught by ``test=lambda``
+
+Spare cells and a metal-only ECO
+--------------------------------
+
+The plan of release 1.4 was read against the requirements, the plan and the
+released project, by reading only, for faults in the ordinary operation of
+the flow and its checks, the limits, the mode changes and the budgets. It
+showed one high and four medium faults (DR-35 to DR-39), and the plan was
+changed before the work. How the sign-off and the equivalence check treat
+spare flops rested on the sign-off's own help text, and the runs below then
+showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - Spares placed in the placement stage put about 90 spare scan flops and
+       some spare clock gates into the placed database that CI checks. The
+       floorplan check and the final check count every scan flop and ask the
+       chains to cover them, the constraint check stops on every unclocked
+       register, and the clock-gate report stops on a gate without a timed
+       enable, so CI would fail on every landing.
+     - high
+     - Spares are inserted as the first step of the clock-tree stage, from
+       the placed database, with every logic cell locked. The later checks
+       count ``spare_*`` apart, and a spare check fails on an untied input,
+       a spare on a chain and a point out of reach of a full cluster.
+     - ``spares: 0 logic cells moved`` in both grades' tree stage; ``make
+       check-final``, ``make report-gates``, ``make check-constraints-final``
+       and ``make check-spares``, each with its spare count; ``make
+       check-spares-faults`` (3 planted faults, each failing)
+       (``runs/spares-1.4.rst``)
+   * - DR-36
+     - A cluster asked for a 2:1 multiplexer, which the kit lacks, and for a
+       clock gate, which the flow's ``dont_use`` list forbids, so no cluster
+       could be full and the 15 um rule could not be met.
+     - medium
+     - AO22 with the cluster's inverter stands for the multiplexer, and the
+       spare clock gate is ``ICGx1`` in the main flavour, exempt from the
+       list, which only keeps repair from inserting gates.
+     - ``make check-spares``: 100 of 100 clusters full, 25 clock gates, the
+       furthest point of the rows 12.3 um from a full cluster, in both grades
+   * - DR-37
+     - The router on a routed database moves neighbours and clock trunks
+       whatever their wire type, so the rehearsal's reroute would move the
+       crossing bus on M6 and M7 and the clock trunks, while a ``[frozen]``
+       table of base layers, pins, outline and ports alone would pass.
+     - medium
+     - The changed nets are routed in a session of their own from the patched
+       DEF, with every other net held as special wiring, and spliced back.
+       ``[frozen]`` also keeps the clock tree and compares the wires and vias
+       of M6 to M9 and V5 to V8.
+     - The rehearsal's sign-off: ``frozen`` 13 of 13 items, and
+       ``scripts/check_eco_def.py`` in the ``eco-metal`` stage
+       (``runs/rehearsal-1.4.rst``)
+   * - DR-38
+     - The bars of the rebuild named setup, hold, power and SLVT, but not the
+       aims that release 1.3.1 met with thin margins (14-lane hold buffers
+       2,957 of 3,000, 21-lane first global route 24 of 28 edges, ``clk``
+       insertion 256.3 of 260 ps, skew 28.3 of 30 ps, ``hclk`` against
+       ``clk``, the SRAMs' lead). 44 more hold buffers at 14 lanes would
+       miss an aim while the release still counted as closed.
+     - medium
+     - Every one of them is a bar of the rebuild, in one table with release
+       1.3.1 as the before column.
+     - ``make report-clocks``, ``make report-hold``, the first global route
+       and the recorded sign-offs of both grades (``runs/spares-1.4.rst``);
+       two of the bars are missed there
+   * - DR-39
+     - The plan left the rehearsal out of ``make signoff``, so a later change
+       of the route stage or the DEF writer could break the ECO stage while
+       the release run still passed.
+     - medium
+     - ``make signoff`` runs the grade's rehearsal after its own sign-off and
+       project checks, reports its verdict apart, and fails when it fails.
+     - ``make signoff RELEASE=1`` and ``make LANES=21 signoff RELEASE=1``
+       (``runs/release-1.4.rst``)

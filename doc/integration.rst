@@ -42,13 +42,11 @@ Views
        ``handoff/ccalf_views_shift.sdc``, the copies that the timing views
        are written from
 
-The abstract, the four Liberty files and both views' copies of the constraints
-are committed under ``handoff/``, and sign-off compares them with the ones
-that each build writes. The netlist, the parasitics and the GDS stay build
-products. Those of release 1.3's layouts (commit ``156437c``), in
-``build/ccalf/`` and ``build/ccalf-l21/``, are the same in release 1.3.1,
-whose release runs rebuilt both from an empty build folder
-(``runs/release-1.3.1.rst``):
+The abstract, the four Liberty files, both views' copies of the constraints
+and the list of spare cells are committed under ``handoff/``, and sign-off
+compares them with the ones that each build writes. The netlist, the
+parasitics and the GDS stay build products. Those of release 1.4's layouts,
+in ``build/ccalf/`` and ``build/ccalf-l21/``, are:
 
 .. list-table::
    :header-rows: 1
@@ -60,31 +58,31 @@ whose release runs rebuilt both from an empty build folder
      - 9,033,252 bytes
      - ``a5ff68af5f5615790fd1089b250cded22485df874d607d95d6f745c1c80d87fe``
    * - 14 lanes, ``final.gds``
-     - 122,925,088 bytes
+     - 124,175,674 bytes
      - differs between builds (write time)
    * - 14 lanes, ``handoff/ccalf.v``
-     - 10,034,950 bytes
-     - ``ab076a136d7d6de605faa20c465c67448f50494efd92107f35fbd02150ba3970``
+     - 10,241,372 bytes
+     - ``ef0dec6d0a7cd86779929d46f0bb2e0075c4f325133cad2207f53018e9b58787``
    * - 14 lanes, ``final.def``
-     - 108,758,257 bytes
-     - ``cd2a68182e2a5895c6386adbd9d9dec1b89517503094d329aa222ca11e7ba96c``
+     - 109,782,818 bytes
+     - ``a96610fd6a831b9bb74569a0881a2249bf15caff6af3a6921cd8938d74357836``
    * - 21 lanes, ``ccalf.v`` (synthesized)
      - 9,365,177 bytes
      - ``26ad94b6bbe5b55656af18ca43180b844a2e6c1bf47733848e8aa870d64be777``
    * - 21 lanes, ``final.gds``
-     - 124,060,174 bytes
+     - 124,976,522 bytes
      - differs between builds (write time)
    * - 21 lanes, ``handoff/ccalf.v``
-     - 10,358,598 bytes
-     - ``d81273308b46f84c9aa1f01da74c8f47685b134b19732337f8af59e528a4b0e3``
+     - 10,533,278 bytes
+     - ``c01f4345a5a80c02282023fabc6f69e02abde906919e0a222430df0fada6208a``
    * - 21 lanes, ``final.def``
-     - 109,904,547 bytes
-     - ``278ccc4db71086e4ff96a4b248a71586fbc166a69aad4e54ad5a14ffb0f7f3ce``
+     - 110,758,072 bytes
+     - ``e0aa17dfdb2a9e871a8a9ffc8e8a3b3b594e617bc1269f2a1cc2ce168a300aec``
 
-A fresh clone of ``149516a`` with an empty build folder gave both DEFs and
-both netlists with these digests byte for byte (``make handoff`` and ``make
-LANES=21 handoff``, 8 threads), and its release runs are those of
-``runs/release-1.3.rst``.
+Release 1.3.1 kept release 1.3's layouts (commit ``156437c``): the final
+netlists ``ab076a13...`` and ``d8127330...`` and the DEFs ``cd2a6818...`` and
+``278ccc4d...`` of the 14- and 21-lane grades, with the same synthesized
+netlists as release 1.4 (``runs/release-1.3.1.rst``).
 
 Those of release 1.0's layout (14 lanes) were:
 
@@ -344,7 +342,8 @@ register. A pattern load takes as many shift cycles as the longest chain:
 The block's own shift constraints count the ``hclk`` chains' scan inputs
 from ``clk``. Since both clocks share their edges in this mode, the two
 readings differ only by the latency of the two trees: at SS the hold slack of
-``scan_in[0]`` is 30.8 ps from ``clk`` and 35.5 ps from ``hclk`` (14 lanes).
+``scan_in[0]`` was 30.8 ps from ``clk`` and 35.5 ps from ``hclk`` on release
+1.3.1's 14-lane layout.
 
 In the block's constraints, each budget counts from the register whose
 clock arrival lies nearest the mean at every corner. A timer takes that
@@ -358,11 +357,11 @@ hold side:
      - ``clk``, early / late
      - ``hclk``, early / late
    * - SS
-     - 216.7 / 257.6 ps
-     - 227.5 / 263.1 ps
+     - 216.6 / 257.0 ps
+     - 226.6 / 265.2 ps
    * - FF
-     - 144.0 / 169.1 ps
-     - 145.3 / 166.0 ps
+     - 141.2 / 166.7 ps
+     - 142.6 / 164.4 ps
 
 These are figures of the view check. In a top timed with the clock edge at
 the block's clock pin, you express a budget as ``top/ccalf_pair.sdc`` does:
@@ -534,6 +533,85 @@ logic, and the static IR drop is 1.05% on ``VDD`` and 1.21% on ``VSS``, against 
 lie in the logic just below the SRAM row. The chip top has
 its own share of the drop, since the drops of the levels add.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 1.4 both grades carry 100 clusters of spare cells, so that a
+logic fix after tape-out needs new metal masks only. The clusters stand on
+a grid derived from the floorplan: 16 x 5 in the band south of the SRAMs,
+3 x 4 in the gap between LB2 and ST0, and 4 in each of the two SRAM pin
+channels, so that every point of the rows lies within 12.3 um of a full
+cluster (15 um is the limit). ``handoff/ccalf_spares.tsv`` and
+``handoff/ccalf-l21/ccalf_spares.tsv`` list every spare with its cell,
+cluster and place, written from the final DEF by ``scripts/spare_list.py``.
+The spares take 196.1 um2, 1.5% of the logic's cell area.
+
+Each cluster holds the following cells, all LVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - ``inv``
+     - two ``INVx1``, one ``INVx2``
+   * - ``buf``
+     - ``BUFx2``, ``BUFx4``
+   * - ``nand``, ``nor``
+     - two ``NAND2x1``, two ``NOR2x1``
+   * - ``aoi``, ``ao``, ``oai``
+     - ``AOI22x1``, ``AO22x1`` (with an inverter, the kit's stand-in for a
+       2:1 multiplexer), ``OAI22x1``
+   * - ``xor``, ``xnor``
+     - ``XOR2x1``, ``XNOR2x1``
+   * - ``flop``
+     - ``SDFHx1``, the design's scan flop (QN only)
+   * - ``icg``
+     - ``ICGx1``, in every fourth cluster (25 in all)
+   * - ``tie``
+     - two ``TIELOx1``, one for the gates and one for the flop and the
+       clock gate
+
+Spares are named ``spare_cNNN_<kind><n>``. Every input is tied low, clock
+pins included, and every output is open. No spare is on a scan chain or a
+clock tree, so the spare flops are unclocked registers: a chip-level
+constraint check sees 100 unclocked clock pins in each block, all
+``spare_*/CLK``. The gates and ties are ``dont_touch``; the flops are not,
+since a ``dont_touch`` flop stops the tree builder.
+
+A change is made with the ``eco-metal`` stage on the signed-off layout
+(``eco/README.rst``). You write a description that names, for each spare
+used, its kind, the register beside which it is wanted and its function, and
+every connection, by hand or from the resynthesized RTL, since no tool
+computes a functional patch. ``make eco-metal ECO=FILE`` takes the free
+spares nearest to each named register and prints which it took, reconnects
+their pins and the logic pins that the change moves, routes the changed nets
+on M2 to M5 in a session of their own with every other net held as special
+wiring, splices them into the release DEF and writes ``eco.def``,
+``eco.odb``, ``eco.v`` and ``eco.gds`` into ``build/GRADE/eco-metal/``. It
+moves, adds and removes no cell, and it checks that M6 to M9 and the vias
+from V5 up are those of the release. A net that the change touches must be
+routed below M6 in the release; the stage refuses any other.
+
+The rehearsal (``eco/rehearsal/``, ``runs/rehearsal-1.4.rst``) takes the
+Cr decision's filter 3 out of its later passes with three spare AO22 cells
+in front of one register, in both grades. It changed eleven nets a grade, on
+M1 to M5 only. Its sign-off configuration has a ``[frozen]`` table that
+keeps every cell, pin, the clock tree and M6 to M9 of the release, and
+``make signoff`` runs its whole sign-off after the grade's own.
+
+Taking release 1.4 in place of release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstracts, the pins, the outline, the ports, the clocks, the budgets and
+both views' copies of the constraints are release 1.3.1's, so your floorplan
+and your constraints stay as they are. Take again, for each grade you use:
+the four Liberty files (the clock tree and the hold buffers are new, so
+every arc moved a little), the netlist, the parasitics and the GDS, and the
+new spare list. Time your top again with the new views; the view check's
+differences and the clock arrivals below are those of release 1.4. A
+chip-level constraint check sees the spare flops as unclocked registers.
+
 Checking the views
 ------------------
 
@@ -566,13 +644,13 @@ checks the following, in the functional and in the shift mode:
 ``rst_n`` is not compared, because the block bounds it without clock
 latency, which no Liberty arc carries.
 
-On the views of release 1.3.1 (commit ``6a3bac7``, release 1.3's layouts)
-the check passed for the 14-lane grade (78 checks). For the 21-lane grade,
-``make LANES=21 check-views`` also compares its abstract with release 1.0's:
-the outline, every signal pin's direction, layer and rectangles, and the
-``VDD`` and ``VSS`` shapes. It passed 83 checks. The largest differences
-between the views and the block, view minus block, were the same in both
-modes (``runs/views-1.3.1.rst``):
+On the views of release 1.4 the check passed for the 14-lane grade (78
+checks). For the 21-lane grade, ``make LANES=21 check-views`` also compares
+its abstract with release 1.0's: the outline, every signal pin's direction,
+layer and rectangles, and the ``VDD`` and ``VSS`` shapes. It passed 83
+checks. The largest differences between the views and the block, view minus
+block, were the same in both modes (``make check-views`` and ``make
+LANES=21 check-views`` on the release 1.4 layouts, ``runs/spares-1.4.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -583,43 +661,41 @@ modes (``runs/views-1.3.1.rst``):
      - 21 lanes, SS
      - 21 lanes, FF
    * - Sample stream
-     - -0.5 / +0.3 ps
-     - -0.4 / +0.3 ps
-     - -0.5 / +0.1 ps
+     - -0.5 / -0.2 ps
      - -0.3 / -0.2 ps
+     - -0.5 / +0.2 ps
+     - -0.2 / -0.2 ps
    * - Result stream
-     - -0.6 / -0.2 ps
+     - -0.7 / -0.3 ps
      - -0.4 / -0.2 ps
-     - -0.7 / -4.8 ps
-     - -0.4 / -1.2 ps
+     - -0.7 / +0.1 ps
+     - -0.4 / +0.1 ps
    * - Crossing bus
-     - -0.9 / -0.3 ps
+     - -0.8 / -0.3 ps
      - -0.5 / -0.3 ps
-     - -0.9 / -0.3 ps
+     - -0.9 / -0.2 ps
      - -0.5 / -0.3 ps
    * - AHB and ``hresetn``
-     - -8.6 / -3.3 ps
-     - -5.1 / -1.6 ps
-     - -8.8 / -10.3 ps
-     - -5.2 / -5.6 ps
+     - -8.7 / -3.3 ps
+     - -5.2 / -1.6 ps
+     - -8.9 / -10.3 ps
+     - -5.3 / -5.6 ps
    * - Scan ports
-     - -0.8 / +0.4 ps
-     - -0.6 / +0.5 ps
-     - -1.5 / +1.6 ps
-     - -2.0 / +1.7 ps
+     - -0.8 / -0.3 ps
+     - -0.5 / +0.2 ps
+     - -1.2 / +1.4 ps
+     - -1.7 / +1.5 ps
 
 Both modes' views share every arc but those of ``scan_en``, which read
 within 0.1 ps of the block in the shift mode. In release 1.3 the 21-lane SS
 view read ``res_ready``'s setup slack 8.0 ps better than the block, because
 the view writer does not follow the kit full adder's arc from ``CON`` to
-``SN``. The views are now written with every input's setup and hold margins
+``SN``. The views are written with every input's setup and hold margins
 measured by the path search, and a table that falls short of them is raised
-(``scripts/view_arcs.py``). In the 21-lane grade this raises the setup
-tables of ``res_ready``, which now reads 57.99 ps at SS against the block's
-58.11 ps. ``scan_in[0]`` and
-``scan_in[1]``, compared against ``hclk``, also read within 0.1 ps. The
-pair's worst hold slack was 20.8 ps at SS and 4.5 ps at FF with 14 lanes, and
-25.4 ps and 6.5 ps with 21 lanes, in both modes.
+(``scripts/view_arcs.py``). On the release 1.4 layouts no table of either
+grade falls short, so none is raised. The pair's worst hold slack was
+27.8 ps at SS and 8.5 ps at FF with 14 lanes, and 36.6 ps and 14.4 ps with
+21 lanes, in both modes.
 
 Caveats
 -------

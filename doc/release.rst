@@ -1,3 +1,190 @@
+Release 1.4
+===========
+
+Release 1.4 adds spare cells to both grades and a scripted metal-only ECO
+stage, proven by a rehearsal on each grade. The RTL, the synthesized
+netlists (``a5ff68af`` and ``26ad94b6``), the placement of the logic, the
+ports, pins, outline, clocks, limits and both abstracts are those of release
+1.3.1. The layouts from the clock-tree stage on, the routed netlists, the
+parasitics, the GDS, the Liberty views and the new spare lists change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Layout
+     - ``make signoff RELEASE=1``
+   * - ``ccalf``, 14 lanes
+     - ``6b80d65``
+     - SIGNOFF PASS, 29 checks, in ``make record`` at ``846fad5``
+   * - ``ccalf-l21``, 21 lanes
+     - ``6b80d65``
+     - SIGNOFF PASS, 29 checks, in ``make LANES=21 record`` at ``846fad5``
+
+Release 1.3.1 stays buildable from its commit: check out ``8564886`` (or
+``4061816``, its last record) in a fresh clone and run ``make handoff`` and
+``make LANES=21 handoff``, which give its DEF digests ``cd2a6818`` and
+``278ccc4d`` at 8 threads (``runs/release-1.3.1.rst``).
+
+What changed
+------------
+
+* Spare cells. ``flow/spares.tcl``, the first step of the clock-tree stage,
+  puts 100 clusters into free sites of the placed design with every logic
+  cell locked (0 moved in both grades). A cluster holds inverters, buffers
+  (one ``BUFx4``), NAND2, NOR2, AOI22, AO22, OAI22, XOR2, XNOR2 and one
+  ``SDFHx1``, every fourth one an ``ICGx1``, with every input tied low and
+  every output open. The grid is the fewest cells of each region of the
+  floorplan whose half diagonal is at most 13.5 um, so every point of the
+  rows lies within 12.3 um of a full cluster. The spares take 196.1 um2,
+  1.5% of the logic's cell area. ``handoff/ccalf_spares.tsv`` lists them.
+* Checks of the spares. ``make check-spares`` fails on a spare with an
+  untied input, a spare on a chain or a tree, an open output in use, a
+  cluster that is not full and a point of the rows further than 15 um from a
+  full cluster, and ``make check-spares-faults`` shows it failing on three
+  planted faults. The final check, the clock-gate report and the constraint
+  check on the final layout (``make check-constraints-final``) count the
+  spares apart.
+* The ECO stage of the flow puts a buffer back at every port whose buffer
+  setup repair has rebuilt into logic (``smp_valid`` at 14 lanes), which the
+  sign-off's electrical check asks for.
+* The metal-only ECO stage ``eco-metal`` (``eco/README.rst``) and its
+  rehearsal (``eco/rehearsal/``), with sign-off configurations of their own
+  (``signoff/ccalf-rehearsal.toml``, ``signoff/ccalf-l21-rehearsal.toml``).
+  ``make signoff`` runs the rehearsal after the grade's sign-off and its
+  project checks, prints its verdict apart, and fails when it fails. ``make
+  -n signoff`` now prints the sub-makes and runs nothing.
+
+The review of the plan added DR-35 to DR-39 to ``doc/design_review.rst``.
+
+Targets and figures
+-------------------
+
+The "before" figures are release 1.3.1's (``runs/release-1.3.1.rst``),
+which are release 1.3's layouts. The "after" figures are the record runs of
+release 1.4 and the flow's reports on the same layouts
+(``runs/spares-1.4.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ``ccalf`` 1.3.1
+     - ``ccalf`` 1.4
+     - ``ccalf-l21`` 1.3.1
+     - ``ccalf-l21`` 1.4
+   * - Setup at SS, both modes
+     - at least +25 ps
+     - +43.6 ps
+     - +44.2 ps
+     - +38.8 ps
+     - +37.5 ps
+   * - Hold at FF, both modes
+     - at least +5 ps
+     - +5.7 ps
+     - +5.4 ps
+     - +7.4 ps
+     - +6.4 ps
+   * - Logic power
+     - at most 19.9 / 24.4 mW
+     - 17.99 mW
+     - 17.95 mW
+     - 22.26 mW
+     - 22.21 mW
+   * - SLVT share
+     - at most 25%
+     - 7.9%
+     - 7.6%
+     - 6.5%
+     - 8.7%
+   * - ``clk`` at SS, latest register, skew
+     - at most 260 ps, 30 ps
+     - 256.3 ps, 27.6 ps
+     - 247.7 ps, 27.5 ps
+     - 254.3 ps, 28.3 ps
+     - 251.4 ps, 27.6 ps
+   * - ``hclk`` mean against ``clk``
+     - within 15 ps
+     - +1.8 ps
+     - +9.0 ps
+     - +4.9 ps
+     - +5.2 ps
+   * - SRAMs ahead of the registers
+     - 40 to 80 ps
+     - 64.3 ps
+     - 69.8 ps
+     - 73.8 ps
+     - 68.7 ps
+   * - Hold buffers
+     - at most 3,000
+     - 2,957
+     - 3,310 (not met)
+     - 3,582 (not met)
+     - 3,636 (not met)
+   * - First global route
+     - at most 61 / 28 edges
+     - 108 (not met)
+     - 107 (not met)
+     - 24
+     - 31 (not met)
+   * - Spare clusters, cells, area
+     - within 15 um, 1 to 2%
+     - none
+     - 100, 1,725, 196.1 um2
+     - none
+     - 100, 1,725, 196.1 um2
+   * - Abstract, synthesized netlist
+     - unchanged
+     - 
+     - LEF byte for byte, ``a5ff68af``
+     - 
+     - LEF byte for byte, ``26ad94b6``
+   * - View check items
+     - every item
+     - 78
+     - 78
+     - 83
+     - 83
+
+Checks of release 1.4
+---------------------
+
+* ``make record`` and ``make LANES=21 record`` on the layouts of
+  ``6b80d65``: SIGNOFF PASS with 29 checks each, the figures written into
+  ``runs/signoff.csv`` at ``846fad5``.
+* ``make check-spares``, ``make check-spares-faults``, ``make check-final``,
+  ``make check-constraints-final``, ``make report-gates`` and ``make
+  check-views`` of both grades on the same layouts (``runs/spares-1.4.rst``).
+* ``make eco-metal`` of both grades and the rehearsal's checks before its
+  whole sign-off (``runs/rehearsal-1.4.rst``).
+* Not run at this release: ``make equivalence-final`` and DRC at further
+  seeds.
+
+Known weaknesses added in release 1.4
+-------------------------------------
+
+* The spares moved the tree builder's buffers, so the 14-lane tree and its
+  hold repair are another draw than release 1.3.1's, and the hold buffers
+  rose from 2,957 to 3,310, over the aim of 3,000. The 21-lane first global
+  route rose from 24 to 31 edges, over the aim of 28. Neither was attempted
+  further.
+* The ECO stage routes a changed net whole again below M6, so it refuses a
+  change that touches a net with wires on M6 or above (10.7% of the 14-lane
+  nets, among them the 21-lane net into ``candidate[3]/D``).
+* A spare flop that joins a clock net makes the stage route that leaf net
+  again, and the stage reports the skew change but does not bound it. The
+  rehearsal uses no flop, so this path of the stage is tested only on a
+  test description of its own.
+* The ASAP7 technology LEF has no antenna rules, so the stage's antenna check
+  on the changed nets always reads 0.
+* The proof that the rehearsal's netlist without the change differs from the
+  rehearsal RTL ended undecided (exit 2, after about 20 minutes) on the
+  first form of the change; it was not run on the filter-3 form.
+* The cluster grid expects one row of SRAMs along the north edge, as the
+  floorplan has it, and stops otherwise.
+
+
 Release 1.3.1
 =============
 

@@ -384,3 +384,22 @@ leave. Area is the standard-cell area without the SRAMs.
      - 108 / 24 edges
      - 0 beyond the stock rules
      - 12,625 / 13,103
+   * - ``spares-1.4``
+     - ``36bc7d2`` to ``6b80d65``, both grades from the tree stage on
+       (``spares-1.4.rst``)
+     - GDS and views, ``make record`` of both grades
+     - +44.2 / +37.5
+     - 0
+     - +5.4 / +6.4; 3,310 / 3,636 hold buffers
+     - 107 / 31 edges
+     - 0 beyond the stock rules
+     - 12,853 / 13,281
+   * - ``rehearsal-1.4``
+     - ``f12a9c2`` (``rehearsal-1.4.rst``)
+     - ``make eco-metal`` and the rehearsal's sign-off, both grades
+     - @REHSETUP@
+     - 0
+     - @REHHOLD@
+     - 
+     - 0 (router), @REHDRC@
+     - no cell added, removed or moved

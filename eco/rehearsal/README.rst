@@ -11,21 +11,21 @@ copy under ``build/``.
 The change
 ----------
 
-From the second pass on, the Cr decision no longer offers filter 4 to its
-CTUs. Filter 4 still counts in the rate of the other filters. In the RTL the
-sequencer drives the new select input ``drop_last`` with
-``comp && pass > 1``, and the select stage loads ``candidate[3]`` as 0 when
+From the second pass on, the Cr decision no longer offers filter 3 to its
+CTUs. Filter 3 still counts in the rate of the other filters. In the RTL the
+sequencer drives the new select input ``drop_third`` with
+``comp && pass > 1``, and the select stage loads ``candidate[2]`` as 0 when
 it is high (``eco/rehearsal/rtl.patch``). The model takes the same rule
 (``eco/rehearsal/model.patch``).
 
-``candidate[3]`` loads only on the select stage's start, through its own
+``candidate[2]`` loads only on the select stage's start, through its own
 clock gate, so its next state can be changed exactly in front of its D pin.
 The netlist's registers have QN alone, so the condition is built from the
 complements:
 
 .. code-block:: text
 
-   D = nonzero[3] && (comp/QN || (pass[1]/QN && pass[2]/QN && pass[3]/QN))
+   D = nonzero[2] && (comp/QN || (pass[1]/QN && pass[2]/QN && pass[3]/QN))
 
 ``eco/rehearsal/ccalf.eco`` takes three spare AO22 cells, the same in both
 grades, because the register names agree:
@@ -46,42 +46,25 @@ grades, because the register names agree:
      - ``comp/QN``, ``comp/QN``
      - Cb, or the first pass
    * - ``offer``
-     - the old net of ``candidate[3]/D``, ``keep/Y``
+     - the old net of ``candidate[2]/D``, ``keep/Y``
      - tie low
-     - drives ``u_decide.u_select.candidate[3]$_DFF_P_/D``
+     - drives ``u_decide.u_select.candidate[2]$_DFF_P_/D``
 
-Only ``offer`` lies on the old D path. At SS in the functional mode the D
-pin has 637.7 ps of setup slack in the 14-lane layout and 643.2 ps in the
-21-lane one, and 49.0 ps and 43.4 ps of hold slack at FF (final
-parasitics), so the added gate and its wires leave a wide margin.
+Only ``offer`` lies on the old D path. Every net that the change touches is
+routed on M1 to M4 in both grades' layouts, as the metal-only stage needs.
+The first form of the rehearsal dropped filter 4 through ``candidate[3]``,
+whose D net at 21 lanes has seven pins and wires on M6 and M7, and the stage
+refused it there (``runs/rehearsal-1.4.rst``).
 
 Bench cases that see it
 -----------------------
 
 A case sees the change where a Cr decision runs more than one pass and ends
-with a CTU in class 4. That decision then ends with one filter fewer and one
-pass more, so its header, filter and index beats change.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Grades
-     - Words changed
-   * - ``workload``
-     - both
-     - 8 of 1,471
-   * - ``config``
-     - both
-     - 13 of 729
-   * - ``enable``
-     - both
-     - 3 of 184
-   * - ``short_slice``
-     - 21 lanes
-     - 6 of 869
-
-No other case changes.
+with a CTU in class 3. That decision then ends with one filter fewer and one
+pass more, so its header, filter and index beats change. Of the committed
+cases only ``workload`` does so, in 8 of its 1,471 result words, and it runs
+in both grades. The other expected streams of the copy equal the committed
+ones.
 
 Running it
 ----------
@@ -127,41 +110,5 @@ added, removed or moved.
 Results
 -------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - ``ccalf``
-     - ``ccalf-l21``
-   * - Released netlist with the ECO against the copy's RTL
-     - equivalent
-     - equivalent
-   * - Released netlist without the ECO against the copy's RTL
-     - not proved, with ``candidate[3]`` named as the point that differs
-     - not proved, with no point named
-   * - Lock, design and bench on the copy
-     - pass, 11 runs
-     - pass, 12 runs
-   * - Original RTL against the copy's expected streams
-     - fails in ``workload``, ``config`` and ``enable``
-     - fails in ``workload``, ``config``, ``enable`` and ``short_slice``
-   * - Model tests of the copy
-     - 33 pass
-     - 33 pass
-
-The resynthesized copy keeps every register and clock gate of the released
-netlist by name (17,672 in the 14-lane grade, 18,249 in the 21-lane one),
-and 152 and 146 of them take another drive or Vt. Synthesis rebalances the rest of the logic, so the cell
-count moves from 66,901 to 66,329 in the 14-lane grade and from 69,389 to
-70,300 in the 21-lane one. The unpatched sources synthesize to the released
-14-lane netlist byte for byte, so the difference comes from the change.
-
-Both proofs without the ECO end when the search for a relation between the
-registers runs out of its budget (about 1,230 s of the job's 1,800 s), and
-both exit with status 2, which stops ``make``. The proofs with the ECO take
-about 90 s.
-
-``scripts/apply_eco_netlist.py`` also applies the description to the
-released ``final.v`` of both grades, which gives the reference for the
-netlist of the ECO stage, but that netlist was not proved. The layout stage
-and the rehearsal's whole sign-off were not run.
+The runs of the rehearsal, the ECO stage's choice of spares and the
+rehearsal's whole sign-off of both grades are in ``runs/rehearsal-1.4.rst``.
