@@ -82,7 +82,11 @@ description applied equivalent to the copy's RTL. Decision cycles of the
 workload rose from 23,108 to 26,170 (14 lanes) and from 22,134 to 25,196
 (21 lanes), since the Cr decision runs one pass more.
 
-The rehearsal's figures were recorded into ``runs/signoff.csv`` by ``make
-record-rehearsal`` for each grade, which runs the checks that give recorded
-figures. Its whole sign-off runs in ``make signoff`` after the grade's own,
+The rehearsal's figures were recorded into ``runs/signoff.csv`` by the
+checks of ``make record-rehearsal`` for each grade (lock, design, bench,
+size, placement, routing, power, slack, constrained, exceptions, frozen and
+goals), run with 3 jobs each in copies of the checkout at ``8b03742``. All 12
+passed in both grades, 19 figures each. Setup and hold read as the grades'
+own: +44.2 and +5.4 ps at 14 lanes, +38.2 and +6.4 ps at 21 lanes, and the
+goals found no cell added, removed or moved. Its whole sign-off runs in ``make signoff`` after the grade's own,
 and the release runs hold it (``runs/release-1.4.rst``).

@@ -397,9 +397,9 @@ leave. Area is the standard-cell area without the SRAMs.
    * - ``rehearsal-1.4``
      - ``f12a9c2`` (``rehearsal-1.4.rst``)
      - ``make eco-metal`` and the rehearsal's sign-off, both grades
-     - @REHSETUP@
+     - +44.2 / +38.2
      - 0
-     - @REHHOLD@
+     - +5.4 / +6.4; no cell added, removed or moved
      - 
-     - 0 (router), @REHDRC@
+     - 0 (router)
      - no cell added, removed or moved

@@ -37,3 +37,41 @@ ccalf-l21,setup_slack_ns,0.037543
 ccalf-l21,synth_cells,69383
 ccalf-l21,timed_endpoints,94509
 ccalf-l21,wire_length_um,948472
+ccalf-rehearsal,bench_cycles_per_position,2.9999
+ccalf-rehearsal,bench_decision_cycles,26170
+ccalf-rehearsal,bench_lanes,14
+ccalf-rehearsal,bench_slice_cycles,366696
+ccalf-rehearsal,cell_area_um2,12852.8
+ccalf-rehearsal,core_area_um2,51449.2
+ccalf-rehearsal,decision_share,0.071367
+ccalf-rehearsal,die_area_um2,53466.8
+ccalf-rehearsal,excepted_endpoints,132
+ccalf-rehearsal,exceptions,9
+ccalf-rehearsal,hold_slack_ns,0.005436
+ccalf-rehearsal,lane_cycles,41.9986
+ccalf-rehearsal,max_delays_ns,0.889
+ccalf-rehearsal,period_ns,0.889
+ccalf-rehearsal,power_mw,84.9108
+ccalf-rehearsal,setup_slack_ns,0.044204
+ccalf-rehearsal,synth_cells,66587
+ccalf-rehearsal,timed_endpoints,91624
+ccalf-rehearsal,wire_length_um,959294
+ccalf-l21-rehearsal,bench_cycles_per_position,2
+ccalf-l21-rehearsal,bench_decision_cycles,25196
+ccalf-l21-rehearsal,bench_lanes,21
+ccalf-l21-rehearsal,bench_slice_cycles,244788
+ccalf-l21-rehearsal,cell_area_um2,13281.1
+ccalf-l21-rehearsal,core_area_um2,51449.2
+ccalf-l21-rehearsal,decision_share,0.10293
+ccalf-l21-rehearsal,die_area_um2,53466.8
+ccalf-l21-rehearsal,excepted_endpoints,132
+ccalf-l21-rehearsal,exceptions,9
+ccalf-l21-rehearsal,hold_slack_ns,0.006355
+ccalf-l21-rehearsal,lane_cycles,42
+ccalf-l21-rehearsal,max_delays_ns,0.889
+ccalf-l21-rehearsal,period_ns,0.889
+ccalf-l21-rehearsal,power_mw,89.1603
+ccalf-l21-rehearsal,setup_slack_ns,0.038246
+ccalf-l21-rehearsal,synth_cells,69458
+ccalf-l21-rehearsal,timed_endpoints,94509
+ccalf-l21-rehearsal,wire_length_um,948714
