@@ -16,7 +16,8 @@ parasitics, the GDS, the Liberty views and the new spare lists change.
      - ``make signoff RELEASE=1``
    * - ``ccalf``, 14 lanes
      - ``6b80d65``
-     - SIGNOFF PASS, 29 checks, in ``make record`` at ``846fad5``
+     - SIGNOFF PASS, 30 checks, every project check, and the rehearsal
+       SIGNOFF PASS, 30 checks, at ``0b8d406`` (``runs/release-1.4.rst``)
    * - ``ccalf-l21``, 21 lanes
      - ``6b80d65``
      - SIGNOFF PASS, 29 checks, in ``make LANES=21 record`` at ``846fad5``

@@ -86,7 +86,7 @@ check fail:
    * - Fault in cluster ``c037``
      - Items failed
    * - ``nand0/A`` moved onto a logic net
-     - 3 (ties, full clusters, reach: 8 points at up to 15.9 um)
+     - 3 (ties, full clusters, reach: 10 points at up to 15.7 um)
    * - The flop's ``SI`` fed from ``scan_in[0]``
      - 4 (the same, and on a chain)
    * - Both ``NAND2`` removed
