@@ -707,6 +707,50 @@ an M5 pad of 480 nm, an even multiple of the M5 width, which the rules
 forbid, and two cuts leave more signal tracks free under each strap. Every
 stack passes one V5 cut either way.
 
+Spare cells
+~~~~~~~~~~~
+
+Both grades carry spare cells for logic fixes after tape-out, in clusters
+over the standard-cell area. Every point of the rows must lie within 15 um
+of a full cluster, and the spares should take about 1 to 2% of the logic's
+cell area. The rows fill the band south of the SRAMs (276.97 x 99.76 um) and
+the three gaps of the SRAM row, each 86.0 um high: the two pin channels
+(8.0 um between the halos) and the central gap (45.5 um). Each region is
+split into the fewest equal grid cells whose half diagonal is at most
+13.5 um, so that 1.5 um of the 15 um is left for legalization around each
+cluster point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Grid
+     - Cell of the grid
+     - Half diagonal
+   * - Band
+     - 16 x 5
+     - 17.31 x 19.95 um
+     - 13.2 um
+   * - Pin channel (each)
+     - 1 x 4
+     - 8.0 x 21.5 um
+     - 11.5 um
+   * - Central gap
+     - 3 x 4
+     - 15.2 x 21.5 um
+     - 13.2 um
+
+That gives 100 clusters. A cluster holds two ``INVx1``, one ``INVx2``,
+``BUFx2``, ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, ``AOI22x1``,
+``AO22x1``, ``OAI22x1``, ``XOR2x1``, ``XNOR2x1`` and one ``SDFHx1``, all LVT,
+1.81 um2, with two ``TIELOx1`` (0.09 um2) that tie every input low. Every
+fourth cluster adds an ``ICGx1`` (0.26 um2). The kit has no 2:1 multiplexer,
+so the AO22 with an inverter stands for one. The 100 clusters take
+100 x 1.89 + 25 x 0.26 = 196 um2, 1.6% of the placed logic's 12,156 um2.
+Spares are inserted as the first step of the clock-tree stage with every
+logic cell locked. No spare joins a scan chain or a clock tree, and their
+outputs stay open.
+
 Stimulus generator
 ------------------
 
