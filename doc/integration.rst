@@ -46,7 +46,9 @@ The abstract, the four Liberty files, both views' copies of the constraints
 and the list of spare cells are committed under ``handoff/``, and sign-off
 compares them with the ones that each build writes. The netlist, the
 parasitics and the GDS stay build products. Those of release 1.4's layouts,
-in ``build/ccalf/`` and ``build/ccalf-l21/``, are:
+in ``build/ccalf/`` and ``build/ccalf-l21/``, are as follows. The release
+runs rebuilt both from a fresh clone of ``0b8d406`` with an empty build
+folder with these digests byte for byte (``runs/release-1.4.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -598,7 +600,10 @@ Cr decision's filter 3 out of its later passes with three spare AO22 cells
 in front of one register, in both grades. It changed eleven nets a grade, on
 M1 to M5 only. Its sign-off configuration has a ``[frozen]`` table that
 keeps every cell, pin, the clock tree and M6 to M9 of the release, and
-``make signoff`` runs its whole sign-off after the grade's own.
+``make signoff`` runs its whole sign-off after the grade's own. In the
+release runs both rehearsals gave SIGNOFF PASS with 30 checks, no cell
+added, removed, moved or resized, and setup and hold within 0.7 ps of the
+grade's own (``runs/release-1.4.rst``).
 
 Taking release 1.4 in place of release 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -20,7 +20,8 @@ parasitics, the GDS, the Liberty views and the new spare lists change.
        SIGNOFF PASS, 30 checks, at ``0b8d406`` (``runs/release-1.4.rst``)
    * - ``ccalf-l21``, 21 lanes
      - ``6b80d65``
-     - SIGNOFF PASS, 29 checks, in ``make LANES=21 record`` at ``846fad5``
+     - SIGNOFF PASS, 30 checks, every project check, and the rehearsal
+       SIGNOFF PASS, 30 checks, at ``0b8d406`` (``runs/release-1.4.rst``)
 
 Release 1.3.1 stays buildable from its commit: check out ``8564886`` (or
 ``4061816``, its last record) in a fresh clone and run ``make handoff`` and
@@ -159,6 +160,14 @@ Checks of release 1.4
   check-views`` of both grades on the same layouts (``runs/spares-1.4.rst``).
 * ``make eco-metal`` of both grades and the rehearsal's checks before its
   whole sign-off (``runs/rehearsal-1.4.rst``).
+* ``make signoff RELEASE=1 SIGNOFF_JOBS=14`` and ``make LANES=21 signoff
+  RELEASE=1 SIGNOFF_JOBS=14`` at ``0b8d406``, one after the other in a fresh
+  clone with an empty build folder: both layouts rebuilt with the recorded
+  digests, SIGNOFF PASS with 30 checks for each grade and for each
+  rehearsal, and every project check passing, in 74 and 53 minutes
+  (``runs/release-1.4.rst``).
+* CI (``.ci/run``) on a fresh clone of ``0b8d406`` with an empty home: 7 of
+  7 steps passed in 8.0 minutes.
 * Not run at this release: ``make equivalence-final`` and DRC at further
   seeds.
 

@@ -403,3 +403,13 @@ leave. Area is the standard-cell area without the SRAMs.
      - 
      - 0 (router)
      - no cell added, removed or moved
+   * - ``release-1.4``
+     - ``0b8d406``, layouts built anew in a clean clone (``release-1.4.rst``)
+     - GDS and views, ``make signoff RELEASE=1`` with the rehearsal, both
+       grades
+     - +44.2 / +37.5
+     - 0
+     - +5.4 / +6.4; 3,310 / 3,636 hold buffers
+     - 107 / 31 edges
+     - 0 beyond the stock rules
+     - 12,853 / 13,281
