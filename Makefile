@@ -67,7 +67,7 @@ $(BUILD)/place.sha256: $(BUILD)/scan.odb FORCE
 	$(call hash_inputs,$< flow/place.tcl flow/bus_stages.tcl flow/stitch.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
 $(BUILD)/cts.sha256: $(BUILD)/placed.odb FORCE
-	$(call hash_inputs,$< flow/cts.tcl flow/spares.tcl flow/restitch.tcl flow/report_hold.tcl $(CTS_HOOK) $(FLOW_SCENES),$(PNR_VERSION))
+	$(call hash_inputs,$< flow/cts.tcl flow/spares.tcl flow/spare_grid.tcl flow/tree_cells.tcl flow/restitch.tcl flow/report_hold.tcl $(CTS_HOOK) $(FLOW_SCENES),$(PNR_VERSION))
 $(BUILD)/route.sha256: $(BUILD)/cts.odb FORCE
 	$(call hash_inputs,$< flow/route.tcl $(FLOW_SCENES),$(PNR_VERSION))
 $(BUILD)/eco.sha256: $(BUILD)/route.odb FORCE
@@ -418,3 +418,24 @@ include eco/eco-metal.mk
 
 # Rehearsal of a metal-only ECO on a patched copy of the sources
 include eco/rehearsal.mk
+
+# Congestion of the tree stage's database with its spares, without their tie nets and without any spare,
+# each routed globally as the route stage does (flow/congestion_spares.tcl), and the edges that each adds
+.PHONY: congestion-spares compare-tree layout-tests
+congestion-spares: $(BUILD)/cts.odb
+	@for form in with untied without; do \
+	    SPARES=$$form $(PNR) flow/congestion_spares.tcl > $(BUILD)/congestion_$$form.log 2>&1 \
+	        || { echo "congestion-spares: the $$form form failed, see $(BUILD)/congestion_$$form.log"; exit 1; }; \
+	done
+	python3 scripts/congestion_compare.py --dir $(BUILD) 2>&1 | tee $(BUILD)/congestion_spares.txt
+
+# The tree stage's cells before repair, spares apart, against another build's list (TREE_REFERENCE, the
+# cts_cells.tsv of a build whose tree stage lists its cells at the same point)
+compare-tree: $(BUILD)/cts.odb
+	@test -n "$(TREE_REFERENCE)" || { echo "compare-tree: give TREE_REFERENCE=path/cts_cells.tsv"; exit 1; }
+	python3 scripts/compare_cells.py $(TREE_REFERENCE) $(BUILD)/cts_cells.tsv 2>&1 | tee $(BUILD)/compare_tree.txt
+
+# The layout comparison scripts on small inputs, in the test command
+layout-tests:
+	python3 -m unittest discover -s tests/layout -v
+CI_STEPS += layout-tests

@@ -42,6 +42,7 @@ if {[info exists ::env(SPARE_FAULT)]} {
         }
         chain {
             # Feed the spare flop's scan input from the first chain's input port
+            $flop setDoNotTouch 0
             set term [$flop findITerm SI]
             set net [$term getNet]
             $net setDoNotTouch 0

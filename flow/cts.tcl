@@ -13,9 +13,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 
-# Insert the spare clusters first, with every logic cell held where placement left it
-source flow/spares.tcl
-
 # Buffer the ports, then scan_en and the other nets over their limits. scan_en is held by case analysis
 # in functional mode, so it needs -case_ports to get a tree at all.
 buffer_ports
@@ -311,6 +308,11 @@ detailed_placement
 
 # Order each scan chain by clock leaf
 source flow/restitch.tcl
+
+# Insert the spare clusters now that the trees stand, with every other cell locked, and list the cells
+# before repair
+source flow/spares.tcl
+source flow/tree_cells.tcl
 
 # Port budgets now count from the tree's mean arrival, so read the constraints again
 set ::clock_tree_built 1

@@ -1,74 +1,35 @@
 # ccalf spare cells
 
-# Spare clusters go into free sites of the placed design, with every logic cell locked, as the first step
-# of the clock-tree stage. Sourced by flow/cts.tcl with the placed database loaded.
+# Spare clusters go into free sites of the clock-tree stage's database, after the trees are built and
+# legalized and ahead of the stage's repair, with every logic cell and every cell of the trees locked.
+# Sourced by flow/cts.tcl. Inserted ahead of the tree builder, they took sites that its buffers use and
+# changed the tree.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Find the macro row and the free bands around it
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set halo [$inst getHalo]
-    set margin [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
-    lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-set row_bottom [tcl::mathfunc::min {*}[lmap box $macro_boxes { lindex $box 1 }]]
-foreach box $macro_boxes {
-    if {[lindex $box 1] != $row_bottom || [lindex $box 3] < [$core yMax]} {
-        error "spares: the cluster grid expects one row of macros along the north edge of the core"
-    }
-}
+source flow/spare_grid.tcl
 
-# Regions: the band south of the macros, then each gap between them, west to east
-set regions [list [list [$core xMin] [$core yMin] [$core xMax] $row_bottom]]
-set x [$core xMin]
-foreach box [lsort -integer -index 0 $macro_boxes] {
-    if {[lindex $box 0] > $x} { lappend regions [list $x $row_bottom [lindex $box 0] [$core yMax]] }
-    set x [expr {max($x, [lindex $box 2])}]
-}
-if {$x < [$core xMax]} { lappend regions [list $x $row_bottom [$core xMax] [$core yMax]] }
-
-# Split each region into the fewest equal cells whose half diagonal is at most spare_radius, and put a
-# cluster at the centre of each, so that no point of a cell is further than that from its cluster point
-set radius [expr {$spare_radius * $dbu}]
-set points {}
-foreach region $regions {
-    lassign $region x0 y0 x1 y1
-    set best ""
-    for {set rows 1} {$rows <= 64} {incr rows} {
-        set half_y [expr {($y1 - $y0) / (2.0 * $rows)}]
-        if {$half_y >= $radius} continue
-        set columns [expr {int(ceil(($x1 - $x0) / (2.0 * sqrt($radius * $radius - $half_y * $half_y))))}]
-        if {$best eq "" || $rows * $columns < [lindex $best 0] * [lindex $best 1]} { set best [list $rows $columns] }
-    }
-    lassign $best rows columns
-    set step_x [expr {double($x1 - $x0) / $columns}]
-    set step_y [expr {double($y1 - $y0) / $rows}]
-    for {set row 0} {$row < $rows} {incr row} {
-        for {set column 0} {$column < $columns} {incr column} {
-            lappend points [list [expr {round($x0 + ($column + 0.5) * $step_x)}] [expr {round($y0 + ($row + 0.5) * $step_y)}]]
-        }
-    }
-    puts [format "spares: region (%.1f, %.1f) to (%.1f, %.1f) um, %d x %d clusters, %.1f x %.1f um apart" \
-        [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
-        $columns $rows [expr {$step_x / $dbu}] [expr {$step_y / $dbu}]]
-}
-
-# Record where every cell stands, and lock the logic so that only the spares are legalized
+# Record where every cell stands and whether it belongs to a tree (drives a clock net, or is a clock
+# gate), and lock them all so that only the spares are legalized
 set before [dict create]
+set tree_cell [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    set on_tree [string match ICG* [[$inst getMaster] getName]]
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {[$term isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_tree 1 }
+    }
+    if {$on_tree} { dict set tree_cell [$inst getName] 1 }
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
 # Create each cluster beside its point: tie cells first, then the gates and the flop, in rows of about
 # three microns
 set tie_master [$db findMaster $spare_tie_cell]
+set cluster_of [dict create]
 set index 0
 set spare_count 0
 set spare_area 0.0
@@ -99,10 +60,11 @@ foreach point $points {
         foreach term [$inst getITerms] {
             if {[$term isInputSignal]} { $term connect [dict get $tie_net $role] }
         }
-        # The tree builder stops at a dont_touch flop, so only the gates are marked
-        if {$kind ne "flop"} { $inst setDoNotTouch 1 }
+        # The trees are built by now, so the flop is marked too
+        $inst setDoNotTouch 1
         lappend placed $inst
     }
+    dict set cluster_of $index $placed
     dict for {role net} $tie_net { $net setDoNotTouch 1 }
 
     set offset 0
@@ -125,15 +87,18 @@ global_connect
 detailed_placement
 check_placement
 
-# Unlock the logic, and show that none of it moved
-set moved 0
+# Unlock the other cells, and show that none of them moved
+set moved [dict create logic 0 tree 0]
+set held [dict create logic 0 tree 0]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} continue
+    set class [expr {[dict exists $tree_cell $name] ? "tree" : "logic"}]
+    dict incr held $class
     lassign [dict get $before $name] x y orient status
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus $status }
     lassign [$inst getLocation] nx ny
-    if {$nx != $x || $ny != $y || [$inst getOrient] ne $orient} { incr moved }
+    if {$nx != $x || $ny != $y || [$inst getOrient] ne $orient} { dict incr moved $class }
 }
 set logic_area 0.0
 foreach inst [$block getInsts] {
@@ -143,5 +108,24 @@ foreach inst [$block getInsts] {
 }
 puts [format "spares: %d clusters, %d cells, %.1f um2 (%.2f%% of the placed logic's %.1f um2)" \
     $index $spare_count $spare_area [expr {100 * $spare_area / $logic_area}] $logic_area]
-puts "spares: $moved logic cells moved"
-if {$moved} { error "spares: inserting the spares moved $moved logic cells" }
+puts "spares: [dict get $moved logic] of [dict get $held logic] logic cells moved"
+puts "spares: [dict get $moved tree] of [dict get $held tree] tree cells moved"
+
+# The spread of each cluster: its cells' extent, and the furthest cell centre from its point
+set spread_worst 0.0
+foreach point $points cluster_index [lsort -integer [dict keys $cluster_of]] {
+    lassign $point px py
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12; set far 0.0
+    foreach inst [dict get $cluster_of $cluster_index] {
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+        set far [expr {max($far, hypot(([$box xMin] + [$box xMax]) / 2.0 - $px, ([$box yMin] + [$box yMax]) / 2.0 - $py))}]
+    }
+    set spread_worst [expr {max($spread_worst, $far)}]
+    puts [format "spares: spread c%03d %.2f x %.2f um, furthest cell %.2f um from its point"         $cluster_index [expr {($x1 - $x0) / $dbu}] [expr {($y1 - $y0) / $dbu}] [expr {$far / $dbu}]]
+}
+puts [format "spares: furthest spare cell %.2f um from its cluster point" [expr {$spread_worst / $dbu}]]
+if {[dict get $moved logic] || [dict get $moved tree]} {
+    error "spares: inserting the spares moved [dict get $moved logic] logic cells and [dict get $moved tree] tree cells"
+}

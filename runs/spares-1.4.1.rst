@@ -1,0 +1,129 @@
+Spares after the tree builder (release 1.4.1)
+=============================================
+
+Release 1.4 inserted the spare clusters as the first step of the clock-tree
+stage, and missed two bars that release 1.3.1 had met: 3,310 hold buffers at
+14 lanes (at most 3,000) and 31 edges over the adjusted capacity in the
+21-lane first global route (at most 28). Release 1.4.1 moves the spare step
+after the tree builder and measures what the move gives, stage by stage.
+
+All builds below ran ``make handoff`` (8 threads) from the same synthesized
+netlists (``a5ff68af``, ``26ad94b6``) and the same placed databases: the
+placed DEF files of the three builds are byte for byte the same
+(``2637149f`` at 14 lanes, ``bda31290`` at 21). Release 1.3.1 and release 1.4
+were built again from their commits ``8564886`` and ``57c143f`` in clones of
+their own; release 1.4's rebuild gave its recorded 3,310 hold buffers and 107
+edges again.
+
+The move
+--------
+
+``flow/spares.tcl`` now runs in ``flow/cts.tcl`` after the tree builder,
+the SRAM branches, the capture-register leads, the ``hclk`` delay chain,
+their legalization and the scan restitch, and ahead of the stage's repair.
+It locks every other cell while the spares are legalized, counts the cells
+that moved by class, and prints every cluster's spread. The spare flops are
+now ``dont_touch`` like the gates. The placed database still holds no spare.
+The stage logs, at ``make handoff`` of the move:
+
+.. code-block:: text
+
+   ccalf:     spares: 0 of 77243 logic cells moved
+              spares: 0 of 1614 tree cells moved
+              spares: furthest spare cell 2.24 um from its cluster point
+   ccalf-l21: spares: 0 of 79497 logic cells moved
+              spares: 0 of 1442 tree cells moved
+              spares: furthest spare cell 2.16 um from its cluster point
+
+A tree cell drives a clock net or is a clock gate. ``flow/tree_cells.tcl``
+then writes every cell but the spares, with master, location and orientation,
+to ``cts_cells.tsv``. Release 1.3.1's tree stage was rebuilt at ``8564886``
+with one line added in the clone's ``flow/cts.tcl`` at the same point
+(``source`` of this commit's ``flow/tree_cells.tcl``, ahead of the reading of
+the port budgets), and ``make compare-tree
+TREE_REFERENCE=<that build>/cts_cells.tsv`` compared the two lists:
+
+.. code-block:: text
+
+   ccalf:     compare-cells: tree cells 1614 in the reference, 1614 in the candidate
+              compare-cells: logic cells 77243 in the reference, 77243 in the candidate
+              compare-cells: pass, all 78857 cells equal in master, location and orientation
+   ccalf-l21: compare-cells: tree cells 1442 in the reference, 1442 in the candidate
+              compare-cells: logic cells 79497 in the reference, 79497 in the candidate
+              compare-cells: pass, all 80939 cells equal in master, location and orientation
+
+Before repair, each grade's tree and every other cell are release 1.3.1's.
+The comparison script is seen to fail on a moved tree buffer, another master
+and a missing cell (``make layout-tests``).
+
+Hold buffers at 14 lanes, the move alone
+----------------------------------------
+
+The 14-lane grade went through routing and the ECO stage with the move alone.
+``make report-hold REPORT_STAGE=cts``, ``route`` and ``final`` count the
+hold buffers present after each stage, by the class of the chain that they
+form:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.3.1 tree / route / final
+     - 1.4 tree / route / final
+     - Move alone tree / route / final
+   * - scan shift
+     - 113 / 375 / 375
+     - 93 / 354 / 354
+     - 113 / 372 / 372
+   * - ``hclk``/``clk`` crossing
+     - 55 / 113 / 113
+     - 56 / 152 / 152
+     - 55 / 113 / 113
+   * - from inputs
+     - 365 / 670 / 670
+     - 366 / 679 / 680
+     - 439 / 876 / 877
+   * - register to register
+     - 522 / 1,779 / 1,779
+     - 487 / 2,115 / 2,115
+     - 519 / 1,788 / 1,788
+   * - SRAM pins
+     - 7 / 20 / 20
+     - 1 / 9 / 9
+     - 7 / 19 / 19
+   * - total
+     - 1,062 / 2,957 / 2,957
+     - 1,003 / 3,309 / 3,310
+     - 1,133 / 3,168 / 3,169
+
+The move gives back release 1.3.1's tree, and with it the register, scan,
+crossing and SRAM classes within 9 buffers of release 1.3.1's. The total
+stays above the bar, 3,169, because the input class took 207 more buffers
+than in release 1.3.1 (74 more at the tree stage).
+
+Cause of the input class
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage reads the port budgets again once the tree stands, and each
+input delay counts from the register whose clock arrival is nearest the mean
+(the sign-off's ``at_mean_arrival``). Scratch copies of the tree stage that
+stop ahead of repair, run with and without the spare step from the same
+placed database, were not kept. Both found the same mean arrival over the
+same 17,239 registers, and the same register nearest it once the wires were
+estimated again. But the budgets are read before that estimate, on the
+wires estimated before the last legalization: there, without the spares, the
+nearest register was ``u_decide.g_level[2].word[31]``, which is in fact 0.67
+ps later at SS and 0.24 ps later at FF than the one chosen with the spares
+(``u_lanes.g_acc[27].acc[22]``, the register that the fresh estimate also
+picks). With the spares every input's data therefore starts 0.67 ps earlier
+at SS and 0.24 ps earlier at FF, and the worst input path before repair went
+from -44.73 to -45.40 ps at SS. The setup repair then took a different course
+on the input buffers (``ref_in_data[122]`` to ``[124]`` and ``[160]`` to
+``[164]`` got a ``BUFx2`` in place of a ``BUFx3``), and hold repair took 62
+more buffers on ``ref_in_data`` and 127 more on ``smp_data``.
+
+Release 1.3.1's lower count thus rested on a budget reference picked from
+stale wires, 0.67 ps late at SS; release 1.4.1's reference is the one that
+current wires give. No spare cell lies on an input path. Moving the reference
+back would tune the figure, not mend a cause, so no further attempt was made
+on this class (see the closing table).
