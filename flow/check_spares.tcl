@@ -47,7 +47,9 @@ if {[info exists ::env(SPARE_FAULT)]} {
             set net [$term getNet]
             $net setDoNotTouch 0
             $term disconnect
-            $term connect [[$block findBTerm "scan_in\[0\]"] getNet]
+            set port_net [[$block findBTerm "scan_in\[0\]"] getNet]
+            $port_net setDoNotTouch 0
+            $term connect $port_net
         }
         distance {
             # Take the NAND2 gates out of one cluster

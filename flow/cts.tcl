@@ -16,6 +16,23 @@ set block [ord::get_db_block]
 # Buffer the ports, then scan_en and the other nets over their limits. scan_en is held by case analysis
 # in functional mode, so it needs -case_ports to get a tree at all.
 buffer_ports
+
+# Keep each port buffer from every later repair: the net between the port and its buffer is dont_touch,
+# so no repair removes the buffer, rebuilds it into logic or hangs other pins on the port, while the
+# buffer itself may still be resized. In release 1.4 setup repair rebuilt the input buffer of smp_valid
+# into an AND2 on the port net.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set terms [$net getITerms]
+    if {[llength $terms] != 1} continue
+    set name [[lindex $terms 0] getInst]
+    if {![regexp {^(input|output)[0-9]+$} [$name getName]]} continue
+    $net setDoNotTouch 1
+    incr port_nets
+}
+puts "cts: $port_nets port nets between a port and its buffer kept from repair"
 estimate_parasitics -placement
 repair_design -case_ports
 set scan_enable [$block findNet scan_en]

@@ -127,3 +127,53 @@ stale wires, 0.67 ps late at SS; release 1.4.1's reference is the one that
 current wires give. No spare cell lies on an input path. Moving the reference
 back would tune the figure, not mend a cause, so no further attempt was made
 on this class (see the closing table).
+
+Port buffers kept from repair
+-----------------------------
+
+In release 1.4 the tree stage's setup repair rebuilt the input buffer of
+``smp_valid`` into an ``AND2`` on the port net, and the ECO stage put a buffer
+back. ``flow/cts.tcl`` now marks ``dont_touch`` the net between each port and
+the buffer that ``buffer_ports`` gives it (883 nets at 14 lanes, 882 at 21),
+so that no repair removes the buffer, rebuilds it into logic or hangs other
+pins on the port net. The buffers themselves stay free to be resized: 817 of
+the port loads are ``BUFx2`` after the tree stage's repair, against 758 with
+the move alone, and no port net holds an ``AND2``. This change lands after
+the figures of the move alone above. With it, ``make handoff`` of both grades
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ccalf``, move alone
+     - ``ccalf``, with the port nets kept
+     - ``ccalf-l21``, move alone
+     - ``ccalf-l21``, with the port nets kept
+   * - Hold buffers, tree / route / final
+     - 1,133 / 3,168 / 3,169
+     - 1,134 / 3,149 / 3,150
+     - not counted by stage / 3,637 final
+     - 1,125 / 3,557 / 3,557
+   * - Inputs class at the end
+     - 877
+     - 851
+     - 966
+     - 887
+   * - First global route, edges over the adjusted capacity
+     - 94
+     - 108
+     - 25
+     - 16
+   * - ECO stage's port step
+     - 0 ports
+     - 0 ports
+     - 0 ports
+     - 0 ports
+
+The ECO stage's port step now logs ``eco: 0 ports meet logic with no buffer
+between`` in both grades; it stays in the stage as a check.
+
+Two hold-buffer counts from the same logic and tree differ by 19 at 14 lanes
+and 80 at 21 lanes, and the first global route by 14 and 9 edges, from a
+change of the repair alone.
