@@ -268,7 +268,7 @@ check-spares: $(BUILD)/final.odb
 	$(PNR) flow/check_spares.tcl 2>&1 | tee $(BUILD)/check_spares.log
 
 # The spare check on a copy of the layout in memory with one fault planted, which it must fail each time
-SPARE_FAULTS := untied chain distance
+SPARE_FAULTS := untied chain distance far
 check-spares-faults: $(BUILD)/final.odb
 	@failed=0; for fault in $(SPARE_FAULTS); do \
 	    log=$(BUILD)/check_spares_$$fault.log; \

@@ -123,7 +123,8 @@ foreach point $points cluster_index [lsort -integer [dict keys $cluster_of]] {
         set far [expr {max($far, hypot(([$box xMin] + [$box xMax]) / 2.0 - $px, ([$box yMin] + [$box yMax]) / 2.0 - $py))}]
     }
     set spread_worst [expr {max($spread_worst, $far)}]
-    puts [format "spares: spread c%03d %.2f x %.2f um, furthest cell %.2f um from its point"         $cluster_index [expr {($x1 - $x0) / $dbu}] [expr {($y1 - $y0) / $dbu}] [expr {$far / $dbu}]]
+    puts [format "spares: spread c%03d %.2f x %.2f um, furthest cell %.2f um from its point" \
+        $cluster_index [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] [expr {$far / $dbu}]]
 }
 puts [format "spares: furthest spare cell %.2f um from its cluster point" [expr {$spread_worst / $dbu}]]
 if {[dict get $moved logic] || [dict get $moved tree]} {

@@ -177,3 +177,62 @@ between`` in both grades; it stays in the stage as a check.
 Two hold-buffer counts from the same logic and tree differ by 19 at 14 lanes
 and 80 at 21 lanes, and the first global route by 14 and 9 edges, from a
 change of the repair alone.
+
+Reach by kind
+-------------
+
+``make check-spares`` now measures reach by kind: from every point of the
+rows (a micron apart, 30,659 points) to the outline of the nearest tied
+spare of each kind that a cluster holds, each within 15 um. The clock gate,
+in every fourth cluster, is measured against its own grid: its reach is the
+furthest that a point of the rows lies from the clock-gate cluster points
+(74.3 um), plus the 1.5 um that the other kinds keep for legalization, 75.8
+um. The check prints every cluster's spread, and the spare step prints it
+too. On the final layouts of the two builds above (``f2df98a`` and the
+check of this commit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - ``ccalf``, furthest point
+     - ``ccalf-l21``, furthest point
+   * - ``INV`` / ``BUF`` / ``BUFx4`` and stronger
+     - 13.1 / 13.1 / 13.2 um
+     - 13.0 / 12.9 / 13.3 um
+   * - ``NAND2`` / ``NOR2``
+     - 13.2 / 13.7 um
+     - 13.2 / 13.7 um
+   * - ``AOI22`` / ``AO22`` / ``OAI22``
+     - 13.5 / 13.3 / 13.5 um
+     - 13.7 / 13.5 / 13.5 um
+   * - ``XOR2`` or ``XNOR2`` / scan flop
+     - 13.5 / 13.6 um
+     - 13.5 / 13.6 um
+   * - ``ICGx1`` (limit 75.8 um)
+     - 73.5 um
+     - 73.5 um
+   * - Furthest spare cell from its cluster point, after the spare step
+     - 2.24 um (``c070``, 4.32 x 1.08 um)
+     - 2.16 um
+   * - The same on the final layout
+     - 2.24 um (``c070``)
+     - 4.08 um (``c036``, 6.26 x 1.62 um; 1.88 um after the spare step)
+
+The spares are placed, not fixed, so the later legalizations of the tree,
+route and ECO stages may move them: at 21 lanes they moved four clusters'
+cells beyond the 2.16 um of the spare step, ``c036`` to 4.08 um. The reach
+by kind holds with that.
+
+``make check-spares-faults`` plants each fault in memory in cluster ``c037``
+and sees the check fail, in both grades: an untied ``NAND2`` input (2 items),
+the flop's ``SI`` on ``scan_in[0]`` (4 items, now with the flop's reach),
+both ``NAND2`` removed (2 items: full clusters and the reach of ``NAND2``,
+39 and 40 points beyond 15 um), and, new, the cluster's one ``AO22`` moved
+20 um east of the rest (1 item: the reach of ``AO22``, 41 and 42 points
+beyond 15 um, the furthest 16.9 and 17.0 um). The bounding-box reach of
+release 1.4 had passed the last fault.
+
+The clock gates are one cluster in four by index, so in the band they fall
+in the same four columns of every row, and the clock-gate reach of 75.8 um
+follows from that grid, not from the 15 um of the other kinds.
