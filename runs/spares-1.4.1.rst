@@ -230,8 +230,9 @@ the flop's ``SI`` on ``scan_in[0]`` (4 items, now with the flop's reach),
 both ``NAND2`` removed (2 items: full clusters and the reach of ``NAND2``,
 39 and 40 points beyond 15 um), and, new, the cluster's one ``AO22`` moved
 20 um east of the rest (1 item: the reach of ``AO22``, 41 and 42 points
-beyond 15 um, the furthest 16.9 and 17.0 um). The bounding-box reach of
-release 1.4 had passed the last fault.
+beyond 15 um, the furthest 16.9 and 17.0 um). Release 1.4's check, which
+measured to a full cluster's bounding box, was not run on that fault; by its
+rule the moved cell only widens the box.
 
 The clock gates are one cluster in four by index, so in the band they fall
 in the same four columns of every row, and the clock-gate reach of 75.8 um
