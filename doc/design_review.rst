@@ -530,3 +530,91 @@ showed it.
        project checks, reports its verdict apart, and fails when it fails.
      - ``make signoff RELEASE=1`` and ``make LANES=21 signoff RELEASE=1``
        (``runs/release-1.4.rst``)
+
+The bars that the spares cost
+-----------------------------
+
+The plan of release 1.4.1 was read against the requirements, the plan and the
+project as released at 1.4, by reading only, for what fails when the plan is
+carried out, at limits, at mode changes and against the bars. It showed two
+high and three medium faults (DR-40 to DR-44); two of them were claims that
+the record did not support. The plan was changed before the work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix in the plan
+     - Test or run that covers it
+   * - DR-40
+     - The plan claimed the 14-lane hold-buffer bar back from moving the
+       spares after the tree builder. The release 1.4 record put the rise at
+       the route stage's repair (1,893 to 2,260) while the tree stage's fell
+       (1,052 to 993), and compared trees before repair only. With 43 buffers
+       of margin in release 1.3.1 and a spread of 2,957 to 4,892 in release
+       1.3, the move could leave the bar missed.
+     - high
+     - The move is the first attempt, not the fix. The 14-lane grade goes
+       through routing and the ECO stage with the move alone, its hold
+       buffers are counted by stage and class beside releases 1.3.1 and 1.4,
+       and what is left is fixed at its cause or listed with its figure.
+     - ``make report-hold`` at the tree, route and final stages of the move
+       alone and of release 1.3.1 and 1.4 rebuilt (``runs/spares-1.4.1.rst``):
+       3,169 with the move, 3,150 at release; the register classes returned to
+       release 1.3.1's and the input class is the rest, so the bar stays
+       listed with that cause
+   * - DR-41
+     - The record tied the 21-lane overflow to the cluster count (115 gave 37
+       edges, 100 gave 31) over LB1 and LB2, and the move leaves the clusters
+       where they are, so "at its cause" had no support; one of the plan's two
+       candidates, the pin-channel clusters, the record had already ruled out.
+     - high
+     - A comparison of one tree-stage database routed with and without the
+       spares comes first; tie nets and displaced repair buffers are the first
+       candidates; above 28 edges the figure stays listed with its cause.
+     - ``make LANES=21 congestion-spares`` on the release 1.4.1 tree stage,
+       and the route stage's first global route (16 edges)
+       (``runs/spares-1.4.1.rst``)
+   * - DR-42
+     - The rehearsal's rule that every touched net stays on M1 to M5 held for
+       the 1.4 routing only. A new routing that lifts one of its nets to M6
+       makes the ECO stage refuse the change, and ``make signoff`` fails at
+       release.
+     - medium
+     - The stage's select-and-connect step runs on each new layout as soon as
+       it is routed; on a refusal another change of the same kind and rules
+       replaces it in both grades, with the reason recorded.
+     - ``make eco-metal`` and ``make LANES=21 eco-metal`` on the first
+       routed layouts of release 1.4.1: 11 changed nets each, none above M5
+       (``runs/rehearsal-1.4.1.rst``)
+   * - DR-43
+     - The sign-off's DRC of the rehearsal draws a fifth of the die's windows,
+       weighted to dense ones, and no record said whether a window crossed by
+       a changed net was drawn, so the rehearsal's DRC could pass without
+       looking at the new metal.
+     - medium
+     - The rehearsal's DRC runs at further seeds until every window crossed by
+       a changed net has been drawn, and the record lists those windows.
+     - ``scripts/drc_windows.py --def --nets`` over the rehearsal's DRC runs
+       (``runs/rehearsal-1.4.1.rst``)
+   * - DR-44
+     - The reach check measured each row point to the bounding box of a full
+       cluster, so a cluster spread by legalization reached further on paper
+       while its one AO22 or flop could lie 20 um away.
+     - medium
+     - Reach is measured by kind, from every row point to the nearest tied
+       spare of each kind within 15 um (the clock gate against its own grid),
+       and every cluster's spread is printed after the spare step and on the
+       final layout.
+     - ``make check-spares`` on both final layouts, and ``make
+       check-spares-faults`` with one AO22 moved 20 um, which fails the check
+       (``runs/spares-1.4.1.rst``)
+
+Minor points taken into the plan: the tree before repair is compared cell by
+cell with release 1.3.1's tree stage rebuilt at its commit, in both grades
+(``make compare-tree``); the port-buffer change alters the tree stage's repair,
+so it landed after the move's hold figures were recorded (``f2df98a`` after
+``564770f``); the spare flops are ``dont_touch``, since the tree builder no
+longer sees them.

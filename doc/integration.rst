@@ -45,10 +45,11 @@ Views
 The abstract, the four Liberty files, both views' copies of the constraints
 and the list of spare cells are committed under ``handoff/``, and sign-off
 compares them with the ones that each build writes. The netlist, the
-parasitics and the GDS stay build products. Those of release 1.4's layouts,
-in ``build/ccalf/`` and ``build/ccalf-l21/``, are as follows. The release
-runs rebuilt both from a fresh clone of ``0b8d406`` with an empty build
-folder with these digests byte for byte (``runs/release-1.4.rst``):
+parasitics and the GDS stay build products. Those of release 1.4.1's layouts,
+in ``build/ccalf/`` and ``build/ccalf-l21/``, are as follows. They are the
+layouts on which the figures of release 1.4.1 were recorded; the release runs
+(``runs/release-1.4.1.rst``) rebuild both from a fresh clone with an empty
+build folder and hold the committed views to them:
 
 .. list-table::
    :header-rows: 1
@@ -60,26 +61,31 @@ folder with these digests byte for byte (``runs/release-1.4.rst``):
      - 9,033,252 bytes
      - ``a5ff68af5f5615790fd1089b250cded22485df874d607d95d6f745c1c80d87fe``
    * - 14 lanes, ``final.gds``
-     - 124,175,674 bytes
+     - 124,503,180 bytes
      - differs between builds (write time)
    * - 14 lanes, ``handoff/ccalf.v``
-     - 10,241,372 bytes
-     - ``ef0dec6d0a7cd86779929d46f0bb2e0075c4f325133cad2207f53018e9b58787``
+     - 10,212,228 bytes
+     - ``61be87bba34eb9ba83bb519d7712bea5121776fb42944ab149359a7627a82167``
    * - 14 lanes, ``final.def``
-     - 109,782,818 bytes
-     - ``a96610fd6a831b9bb74569a0881a2249bf15caff6af3a6921cd8938d74357836``
+     - 109,942,986 bytes
+     - ``82a9edb37c65d8295be7137734068ea1655c3f9ac680b5cb0073689b9e13e114``
    * - 21 lanes, ``ccalf.v`` (synthesized)
      - 9,365,177 bytes
      - ``26ad94b6bbe5b55656af18ca43180b844a2e6c1bf47733848e8aa870d64be777``
    * - 21 lanes, ``final.gds``
-     - 124,976,522 bytes
+     - 124,556,384 bytes
      - differs between builds (write time)
    * - 21 lanes, ``handoff/ccalf.v``
-     - 10,533,278 bytes
-     - ``c01f4345a5a80c02282023fabc6f69e02abde906919e0a222430df0fada6208a``
+     - 10,523,293 bytes
+     - ``669764c031abeff405aa07301714a73b7339960d4e9f660678dfd990836ecd51``
    * - 21 lanes, ``final.def``
-     - 110,758,072 bytes
-     - ``e0aa17dfdb2a9e871a8a9ffc8e8a3b3b594e617bc1269f2a1cc2ce168a300aec``
+     - 110,269,530 bytes
+     - ``79f0c80c80a671001052e57b25a143244547d06ac9624f62fae0a2df8bd1159d``
+
+Release 1.4's layouts (release runs at ``0b8d406``) had the final netlists
+``ef0dec6d...`` and ``c01f4345...`` and the DEFs ``a96610fd...`` and
+``e0aa17df...`` of the 14- and 21-lane grades, with the same synthesized
+netlists (``runs/release-1.4.rst``).
 
 Release 1.3.1 kept release 1.3's layouts (commit ``156437c``): the final
 netlists ``ab076a13...`` and ``d8127330...`` and the DEFs ``cd2a6818...`` and
@@ -542,8 +548,11 @@ From release 1.4 both grades carry 100 clusters of spare cells, so that a
 logic fix after tape-out needs new metal masks only. The clusters stand on
 a grid derived from the floorplan: 16 x 5 in the band south of the SRAMs,
 3 x 4 in the gap between LB2 and ST0, and 4 in each of the two SRAM pin
-channels, so that every point of the rows lies within 12.3 um of a full
-cluster (15 um is the limit). ``handoff/ccalf_spares.tsv`` and
+channels. From release 1.4.1 they are inserted after the clock trees are
+built, so the trees are those of release 1.3.1, and every point of the rows
+lies within 13.7 um of a tied spare of each kind that a cluster holds (15 um
+is the limit); a clock gate lies within 73.5 um, against its own grid of one
+cluster in four (``make check-spares``, ``runs/spares-1.4.1.rst``). ``handoff/ccalf_spares.tsv`` and
 ``handoff/ccalf-l21/ccalf_spares.tsv`` list every spare with its cell,
 cluster and place, written from the final DEF by ``scripts/spare_list.py``.
 The spares take 196.1 um2, 1.5% of the logic's cell area.
@@ -578,8 +587,10 @@ Spares are named ``spare_cNNN_<kind><n>``. Every input is tied low, clock
 pins included, and every output is open. No spare is on a scan chain or a
 clock tree, so the spare flops are unclocked registers: a chip-level
 constraint check sees 100 unclocked clock pins in each block, all
-``spare_*/CLK``. The gates and ties are ``dont_touch``; the flops are not,
-since a ``dont_touch`` flop stops the tree builder.
+``spare_*/CLK``. The gates, flops and ties are ``dont_touch`` (from release
+1.4.1; in release 1.4 the flops were not, since the tree builder then still
+saw them). The spares are placed, not fixed: the later legalizations moved a
+few of them up to 4.1 um from their cluster point.
 
 A change is made with the ``eco-metal`` stage on the signed-off layout
 (``eco/README.rst``). You write a description that names, for each spare
@@ -595,15 +606,32 @@ moves, adds and removes no cell, and it checks that M6 to M9 and the vias
 from V5 up are those of the release. A net that the change touches must be
 routed below M6 in the release; the stage refuses any other.
 
-The rehearsal (``eco/rehearsal/``, ``runs/rehearsal-1.4.rst``) takes the
+The rehearsal (``eco/rehearsal/``, ``runs/rehearsal-1.4.1.rst``) takes the
 Cr decision's filter 3 out of its later passes with three spare AO22 cells
-in front of one register, in both grades. It changed eleven nets a grade, on
-M1 to M5 only. Its sign-off configuration has a ``[frozen]`` table that
+in front of one register, in both grades. On release 1.4.1's layouts it
+changed eleven nets a grade, on M1 to M5 only, with the same description as
+in release 1.4. Its sign-off configuration has a ``[frozen]`` table that
 keeps every cell, pin, the clock tree and M6 to M9 of the release, and
 ``make signoff`` runs its whole sign-off after the grade's own. In the
 release runs both rehearsals gave SIGNOFF PASS with 30 checks, no cell
 added, removed, moved or resized, and setup and hold within 0.7 ps of the
 grade's own (``runs/release-1.4.rst``).
+
+Taking release 1.4.1 in place of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstracts, pins, outline, ports, clocks, budgets, both views' copies of
+the constraints and the content and grid of the spare clusters are release
+1.4's, so your floorplan and constraints stay as they are. Take again, for
+each grade you use: the four Liberty files (the clock tree is release
+1.3.1's again and the repair is new, so every arc moved a little), the
+netlist, the parasitics and the GDS, and the spare list
+(``handoff/ccalf_spares.tsv`` and ``handoff/ccalf-l21/ccalf_spares.tsv``):
+every spare keeps its name, cell and cluster, but 1,012 of the 1,725 at 14
+lanes and 674 at 21 lanes stand on other sites.
+An ECO description written for release 1.4 names spares by kind and
+register, not by site, so it applies as it is; run ``make eco-metal`` on the
+new layout to see which spares it takes.
 
 Taking release 1.4 in place of release 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -50,7 +50,11 @@ rehearsal-synth: $(REHEARSAL)/ccalf.v
 
 # The ECO description applied to the released synthesized netlist, proved against the copy's RTL with
 # the project's equivalence job. REHEARSAL_ECO= leaves the netlist as released, and the proof must fail.
-REHEARSAL_EQUIV = $(realpath $(REHEARSAL))/equivalence
+# REHEARSAL_EQUIV_JOB names another job, and REHEARSAL_EQUIV_NAME the folder under the copy, so that the
+# proof and its control (REHEARSAL_ECO= REHEARSAL_EQUIV_NAME=control) can stand side by side.
+REHEARSAL_EQUIV_JOB ?= tools/equivalence_final.yaml
+REHEARSAL_EQUIV_NAME ?= equivalence
+REHEARSAL_EQUIV = $(realpath $(REHEARSAL))/$(REHEARSAL_EQUIV_NAME)
 rehearsal-equiv: $(REHEARSAL_DESIGN)
 	@rm -rf $(REHEARSAL_EQUIV) && mkdir -p $(REHEARSAL_EQUIV)/in
 	$(REFERENCE) $(foreach lib,$(KIT_LIBS),--lib $(lib)) -o $(REHEARSAL_EQUIV)/in/ref.v $(REHEARSAL_SOURCES) 2>&1 \
@@ -64,5 +68,5 @@ rehearsal-equiv: $(REHEARSAL_DESIGN)
 	    echo "rehearsal-equiv: scan_out is still a port of in/net.v"; exit 1; fi
 	cp -r $(RELEASED)/stages $(REHEARSAL_EQUIV)/in/stages
 	sed -e "s|@LIBERTY@|$(shell echo $(KIT_LIBS) | sed 's/ /, /g')|" -e "s|@THREADS@|$(THREADS)|" \
-	    tools/equivalence_final.yaml > $(REHEARSAL_EQUIV)/job.yaml
+	    $(REHEARSAL_EQUIV_JOB) > $(REHEARSAL_EQUIV)/job.yaml
 	cd $(REHEARSAL_EQUIV) && $(EQUIV) job.yaml 2>&1 | tee $(REHEARSAL_EQUIV)/equivalence.log

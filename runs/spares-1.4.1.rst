@@ -237,3 +237,52 @@ rule the moved cell only widens the box.
 The clock gates are one cluster in four by index, so in the band they fall
 in the same four columns of every row, and the clock-gate reach of 75.8 um
 follows from that grid, not from the 15 um of the other kinds.
+
+The 21-lane overflow
+--------------------
+
+The route stage's first global route of the 21-lane grade counts 25 edges
+over the adjusted capacity with the move alone and 16 with the port nets kept
+(24 in release 1.3.1, 31 in release 1.4), so the bar of 28 edges is met
+again. As the plan asked, one tree-stage database was also routed globally
+with and without its spares: ``make LANES=21 congestion-spares`` takes the
+release 1.4.1 tree-stage database, routes it as the route stage does
+(``flow/congestion_spares.tcl``) in three forms, and compares them
+(``scripts/congestion_compare.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form of the same database
+     - First global route, edges over the adjusted capacity
+     - First routes, edges over capacity
+   * - as built, with 1,525 spares and 200 tie cells
+     - 16
+     - 4,391
+   * - tie cells and their 200 nets removed
+     - 37
+     - 4,203
+   * - every spare removed
+     - 26
+     - 4,178
+   * - release 1.3.1's tree-stage database (``8564886``, no spare), by the
+       same script
+     - 24
+     - 4,731
+
+The spares' cells and tie nets add 213 of the first routes' 4,391 edges over
+capacity, spread over the die. None of the 16 edges left after the router's
+extra passes carries a tie net, and removing the tie nets or all the spares
+from the same database gives more edges over the adjusted capacity (37 and
+26), not fewer. The edges that each removal adds or takes away lie over
+LB1 and LB2 (x 50 to 111 um, y 150 to 176 um) and at the ST2 channel
+(x 215 to 231 um): the same horizontal edges with 4 to 7 tracks over the
+SRAMs that release 1.4 named, which tip over or not with any change of the
+net set. The count is not carried by the clusters or their tie nets; it
+moves by up to 21 edges with changes that leave the congestion map as it is.
+Release 1.4's 31 edges and release 1.4.1's 16 differ by where the repair
+buffers fell, which the move decided. No attempt beyond the move was needed.
+
+The 14-lane first global route, an older miss, counts 108 edges (107 in
+release 1.4, 108 in release 1.3.1; 94 with the move alone, before the port
+nets were kept).
