@@ -41,21 +41,21 @@ ccalf-l21-rehearsal,bench_cycles_per_position,2
 ccalf-l21-rehearsal,bench_decision_cycles,25196
 ccalf-l21-rehearsal,bench_lanes,21
 ccalf-l21-rehearsal,bench_slice_cycles,244788
-ccalf-l21-rehearsal,cell_area_um2,13281.1
+ccalf-l21-rehearsal,cell_area_um2,13305.9
 ccalf-l21-rehearsal,core_area_um2,51449.2
 ccalf-l21-rehearsal,decision_share,0.10293
 ccalf-l21-rehearsal,die_area_um2,53466.8
 ccalf-l21-rehearsal,excepted_endpoints,132
 ccalf-l21-rehearsal,exceptions,9
-ccalf-l21-rehearsal,hold_slack_ns,0.006355
+ccalf-l21-rehearsal,hold_slack_ns,0.006308
 ccalf-l21-rehearsal,lane_cycles,42
 ccalf-l21-rehearsal,max_delays_ns,0.889
 ccalf-l21-rehearsal,period_ns,0.889
-ccalf-l21-rehearsal,power_mw,89.1603
-ccalf-l21-rehearsal,setup_slack_ns,0.038246
+ccalf-l21-rehearsal,power_mw,89.2315
+ccalf-l21-rehearsal,setup_slack_ns,0.039217
 ccalf-l21-rehearsal,synth_cells,69458
 ccalf-l21-rehearsal,timed_endpoints,94509
-ccalf-l21-rehearsal,wire_length_um,948714
+ccalf-l21-rehearsal,wire_length_um,945595
 ccalf-rehearsal,bench_cycles_per_position,2.9999
 ccalf-rehearsal,bench_decision_cycles,26170
 ccalf-rehearsal,bench_lanes,14
