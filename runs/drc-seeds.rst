@@ -276,3 +276,18 @@ rule beyond a stock block's::
      - 0
      - 43,632 in 14 rules
      - 21
+
+Release 1.4.1 (both grades)
+---------------------------
+
+Layouts of ``f2df98a``, GDS of ``build/ccalf/final.gds`` and
+``build/ccalf-l21/final.gds``. ``signoff run CONFIG --only drc --seed 1 -j 2``
+ran once per grade beside other runs; both passed, with no marker beyond the
+stock rules. With the record runs' own draw:
+
+.. code-block:: text
+
+   ccalf:     seed 1 pass, 46,659 markers in 14 stock rules, 2,025 s; 198 of 580 windows covered together
+   ccalf-l21: seed 1 pass, 44,549 markers in 14 stock rules, 2,072 s; 199 of 580 windows covered together
+
+No further seed was run at this release.

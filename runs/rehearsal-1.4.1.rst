@@ -47,3 +47,103 @@ the release comparison passed in both::
 Each step took as in release 1.4 (select and connect 1 s, route 7 s,
 splice 7 s, database rule check and timing 14 and 15 s, stream 11 s, vias
 7 and 8 s, release comparison 25 and 26 s).
+
+Figures of the rehearsal
+------------------------
+
+``make record-rehearsal`` wrote the rehearsal's figures into
+``runs/signoff.csv`` for each grade, from the checks lock, design, bench,
+size, placement, routing, power, slack, constrained, exceptions, frozen and
+goals, run in ``/work/main``'s build folder on the layouts of ``f2df98a``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ccalf-rehearsal``
+     - ``ccalf-l21-rehearsal``
+   * - Checks
+     - 12 of 12 pass, 4 jobs
+     - 12 of 12 pass, 3 jobs
+   * - ``frozen``
+     - 13 of 13 items: base layers, pins, outline, ports, clock tree, M6 to
+       M9 and V5 to V8 unchanged
+     - 13 of 13 items, the same
+   * - Goals: cells added, removed, moved
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Setup at SS, hold at FF
+     - +38.7 ps, +7.1 ps (the grade: +39.7 ps, +7.1 ps)
+     - +39.2 ps, +6.3 ps (the grade: +39.4 ps, +6.3 ps)
+   * - Decision cycles of the workload
+     - 26,170 (the grade: 23,108)
+     - 25,196 (the grade: 22,134)
+
+The control proof
+-----------------
+
+The control is the released synthesized netlist without the change, proved
+against the rehearsal's RTL with the project's job (``make rehearsal-equiv
+REHEARSAL_ECO= REHEARSAL_EQUIV_NAME=control``, 4 threads), on the form in
+use (filter 3 through ``candidate[2]``). At 14 lanes it ended undecided::
+
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1285 s;
+    no-proof no relation between the registers was found
+
+An undecided proof is not a failure, so the control stays open. Two scratch
+tries, not kept, did not decide it either: the job with registers paired
+one to one stopped at once (exit 2), since the reference's registers carry
+no names to pair; and the decision unit alone (``ccalf_decide`` of the
+released RTL, synthesized, against that of the rehearsal RTL, mode replace,
+600 s) ended undecided, with the tool naming one differing point, the data
+pin of one register, as the only candidate difference. The 21-lane control
+was not run. The rehearsal's bench cases do see the change (the
+``workload`` case, 8 of its 1,471 words), and the positive proof passes in
+the release runs' ``equiv`` and ``rtl`` checks.
+
+DRC of the changed nets
+-----------------------
+
+The sign-off's DRC draws 116 of the die's 580 windows, weighted to those
+with more wires. ``scripts/drc_windows.py --def eco.def --nets
+changed_nets.txt`` locates the windows that the wires of the changed nets
+cross (9 at 14 lanes, 12 at 21) and those that the rehearsal's DRC runs drew,
+and fails while any is not drawn. The runs were ``signoff run
+signoff/GRADE-rehearsal.toml --only drc`` at the sign-off's own draw
+(``s0``) and at further seeds, 2 jobs each, on the ECO GDS of the layouts of
+``f2df98a``; every run passed, with no marker beyond the stock rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (ECO GDS)
+     - Verdict
+     - Markers in stock rules (not judged)
+     - Windows of the changed nets drawn
+   * - ``ccalf-rehearsal``, sign-off's draw (``s0``)
+     - pass
+     - 44,777
+     - (8, 3), (9, 3), (10, 1)
+   * - ``ccalf-rehearsal``, seed 1
+     - pass
+     - 46,659
+     - (7, 1), (8, 2), (8, 3)
+   * - ``ccalf-rehearsal``, seed 2
+     - pass
+     - 46,275
+     - (7, 1), (8, 1), (8, 2), (9, 2)
+   * - ``ccalf-l21-rehearsal``, seed 1
+     - pass
+     - 44,549
+     - (13, 1), (13, 3), (14, 2), (14, 3)
+
+Windows are named (column, row) on the 29 x 20 grid of 9.7 x 9.5 um from the
+die's south-west corner. At 14 lanes, 7 of the 9 windows that the changed
+nets cross were drawn in three runs; (7, 2) and (9, 1) were not. At 21
+lanes, 4 of 12 were drawn in one run; (13, 2), (14, 1), (15, 2), (15, 3),
+(16, 2), (16, 3), (17, 2) and (17, 3) were not. Each run took 15 to 45
+minutes beside the other runs, so the draws were not carried on to cover
+every window: this item stays open. The same seed draws the same windows on
+the release GDS and on the ECO GDS (the markers counts of the sign-off's
+draw and of seed 1 equal those of the grade's own runs), so a window is
+drawn by a seed's place, not by the change.

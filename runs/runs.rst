@@ -413,3 +413,23 @@ leave. Area is the standard-cell area without the SRAMs.
      - 107 / 31 edges
      - 0 beyond the stock rules
      - 12,853 / 13,281
+   * - ``spares-1.4.1``
+     - ``564770f``, ``f2df98a`` (``spares-1.4.1.rst``)
+     - GDS and views, both grades, spares after the tree builder; the record
+       runs ``make record`` at ``f2df98a``
+     - +39.7 / +39.4
+     - 0
+     - +7.1 / +6.3; 3,150 / 3,557 hold buffers
+     - 108 / 16 edges
+     - 0 beyond the stock rules
+     - 12,873 / 13,306
+   * - ``rehearsal-1.4.1``
+     - ``f2df98a`` (``rehearsal-1.4.1.rst``)
+     - ``make eco-metal``, ``make record-rehearsal`` and DRC of the changed
+       nets, both grades
+     - +38.7 / +39.2
+     - 0
+     - +7.1 / +6.3; no cell added, removed or moved
+     - 
+     - 0 (router), 0 beyond the stock rules
+     - no cell added, removed or moved
