@@ -1,3 +1,222 @@
+Release 1.4.1
+=============
+
+Release 1.4.1 recovers what the spares cost in release 1.4 where the cause
+allowed it. The RTL, the synthesized netlists (``a5ff68af`` and
+``26ad94b6``), the placement of the logic, the ports, pins, outline, clocks,
+limits, both abstracts (byte for byte) and the content and grid of the 100
+spare clusters are release 1.4's. The layouts from the clock-tree stage on,
+the routed netlists, the parasitics, the GDS, the Liberty views and the spare
+lists change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Layout
+     - ``make signoff RELEASE=1``
+   * - ``ccalf``, 14 lanes
+     - ``f2df98a``
+     - SIGNOFF PASS, 30 checks, every project check, and the rehearsal
+       SIGNOFF PASS, 30 checks, at ``7aa391a`` (``runs/release-1.4.1.rst``)
+   * - ``ccalf-l21``, 21 lanes
+     - ``f2df98a``
+     - SIGNOFF PASS, 30 checks, every project check, and the rehearsal
+       SIGNOFF PASS, 30 checks, at ``8463928`` (``runs/release-1.4.1.rst``)
+
+Release 1.4 stays buildable from its commit: check out ``0b8d406`` (its
+release commit) or ``57c143f`` (its last record) in a fresh clone and run
+``make handoff`` and ``make LANES=21 handoff``, which give its DEF digests
+``a96610fd`` and ``e0aa17df`` at 8 threads (``runs/release-1.4.rst``). Its
+14-lane tree stage was rebuilt so at ``57c143f`` for this release and gave
+release 1.4's 3,310 hold buffers and 107 edges again
+(``runs/spares-1.4.1.rst``).
+
+What changed
+------------
+
+* The spare step moved from the start of the clock-tree stage to just after
+  the tree builder, the SRAM branches, the capture-register leads, the
+  ``hclk`` delay chain and their legalization, ahead of the stage's repair.
+  Every logic cell and every cell of the trees is locked while the spares
+  are legalized, and the stage prints both counts moved (0 and 0 in both
+  grades). The spare flops are ``dont_touch`` like the gates. Each grade's
+  cells before repair equal release 1.3.1's tree stage, rebuilt at
+  ``8564886``, cell for cell (``make compare-tree``).
+* The net between each port and its buffer is ``dont_touch`` from the step
+  that inserts the buffer, so no repair removes or restructures a port
+  buffer; resizing stays free. The ECO stage's port step finds 0 ports in
+  both grades and says so.
+* ``make check-spares`` measures reach by kind: every row point within 15 um
+  of a tied spare of each kind that a cluster holds, the clock gate against
+  its own grid, and prints every cluster's spread; the spare step prints the
+  spread too. ``make check-spares-faults`` gained a fourth fault, one
+  cluster's AO22 20 um from the rest.
+* ``make congestion-spares`` routes one tree-stage database globally with
+  its spares, without their tie nets and without any spare, and compares
+  the three. ``make layout-tests`` (in the test command) checks the cell
+  comparison and the congestion comparison on small inputs.
+* ``scripts/drc_windows.py`` lists the DRC windows that given nets cross and
+  fails while any of them is not drawn. ``make rehearsal-equiv`` takes
+  another job and folder (``REHEARSAL_EQUIV_JOB``, ``REHEARSAL_EQUIV_NAME``).
+
+The review of the plan added DR-40 to DR-44 to ``doc/design_review.rst``.
+
+Targets and figures
+-------------------
+
+The "before" figures are release 1.4's record and flow reports
+(``runs/spares-1.4.rst``). The "after" figures are the record runs of
+release 1.4.1 (``make record`` and ``make LANES=21 record`` on the layouts of
+``f2df98a``, figures in ``runs/signoff.csv``) and the flow's reports on the
+same layouts (``runs/spares-1.4.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ``ccalf`` 1.4
+     - ``ccalf`` 1.4.1
+     - ``ccalf-l21`` 1.4
+     - ``ccalf-l21`` 1.4.1
+   * - Setup at SS, both modes
+     - at least +25 ps
+     - +44.2 ps
+     - +39.7 ps
+     - +37.5 ps
+     - +39.4 ps
+   * - Hold at FF, both modes
+     - at least +5 ps
+     - +5.4 ps
+     - +7.1 ps
+     - +6.4 ps
+     - +6.3 ps
+   * - Logic power
+     - at most 19.9 / 24.4 mW
+     - 17.95 mW
+     - 18.08 mW
+     - 22.21 mW
+     - 22.28 mW
+   * - SLVT share, spares apart
+     - at most 25%
+     - 7.6%
+     - 6.2%
+     - 8.7%
+     - 6.0%
+   * - ``clk`` at SS, registers, skew
+     - at most 260 ps, 30 ps
+     - 220.2 to 247.7 ps, 27.5 ps
+     - 229.4 to 257.4 ps, 28.0 ps
+     - 223.8 to 251.4 ps, 27.6 ps
+     - 225.6 to 253.4 ps, 27.7 ps
+   * - ``hclk`` mean against ``clk``
+     - within 15 ps
+     - +9.0 ps
+     - +1.7 ps
+     - +5.2 ps
+     - +5.6 ps
+   * - SRAMs ahead of the registers
+     - 40 to 80 ps
+     - 69.8 ps
+     - 64.3 ps
+     - 68.7 ps
+     - 74.3 ps
+   * - Spare reach by kind, clusters' area
+     - 15 um; 1 to 2%
+     - 12.3 um to a full cluster (bounding box); 1.53%
+     - 13.7 um (``NOR2``); 1.53%
+     - 12.3 um (bounding box); 1.48%
+     - 13.7 um (``NOR2``, ``AOI22``); 1.48%
+   * - Hold buffers (aim)
+     - at most 3,000
+     - 3,310 (not met)
+     - 3,150 (not met)
+     - 3,636 (older miss)
+     - 3,557 (older miss, -2.2%)
+   * - First global route (aim)
+     - at most 61 / 28 edges
+     - 107 (older miss)
+     - 108 (older miss, +0.9%)
+     - 31 (not met)
+     - 16 (met)
+   * - Abstract, synthesized netlist
+     - unchanged
+     - LEF byte for byte, ``a5ff68af``
+     - the same
+     - LEF byte for byte, ``26ad94b6``
+     - the same
+   * - View check items
+     - every item
+     - 78
+     - 78
+     - 83
+     - 83
+   * - Mutants, general and control
+     - at least 26 of 30, 14 of 20
+     - 30, 20
+     - 30, 20
+     - 30, 20
+     - 30, 20
+
+Checks of release 1.4.1
+-----------------------
+
+* ``make record`` and ``make LANES=21 record`` on the layouts of ``f2df98a``
+  (the views committed at ``51f7f27``): SIGNOFF PASS with 29 checks each.
+* ``make record-rehearsal`` of both grades: 12 checks pass in each grade, ``frozen`` 13 of 13, no cell added, removed or moved, setup and hold within 1 ps of the grade's own (``runs/rehearsal-1.4.1.rst``).
+* ``make eco-metal`` of both grades on the first routed layouts: 11 nets a
+  grade, none above M5 (``runs/rehearsal-1.4.1.rst``).
+* ``make equivalence-final``: EQUIVALENT (exit 0) in both grades, on the final netlists of ``f2df98a``.
+* DRC at further seeds: seed 1 on each grade's final layout passed (198 and
+  199 of 580 windows with the record's draw, ``runs/drc-seeds.rst``); the
+  rehearsal's DRC at its own draw and at seeds 1 and 2 (14 lanes) and seed 1
+  (21 lanes, with the release run's own draw) passed, and drew 7 of the 9
+  and 6 of the 12 windows that the changed nets cross
+  (``runs/rehearsal-1.4.1.rst``).
+* ``make signoff RELEASE=1 SIGNOFF_JOBS=14`` at ``7aa391a`` and ``make
+  LANES=21 signoff RELEASE=1 SIGNOFF_JOBS=14`` at ``8463928`` (which adds
+  only the 21-lane rehearsal's recorded figures), one after the other, each
+  in a fresh clone with an empty build folder: both layouts rebuilt with the
+  recorded digests, SIGNOFF PASS with 30 checks for each grade and for each
+  rehearsal, and every project check passing, in 74 and 69 minutes
+  (``runs/release-1.4.1.rst``).
+* CI (``.ci/run``) on a fresh clone of ``8463928`` with an empty home, beside
+  the 21-lane release run: 8 of 8 steps passed in 11 minutes.
+
+Known weaknesses added or left in release 1.4.1
+-----------------------------------------------
+
+* The 14-lane hold buffers stay over the aim, at 3,150. With the move, the
+  register-to-register, scan, crossing and SRAM classes are back within 9 of
+  release 1.3.1's; the input class took 181 more. The tree stage reads the
+  port budgets before it estimates the wires again, so the register nearest
+  the mean arrival, which every input delay counts from, is picked from
+  stale wires: in release 1.3.1 that pick was 0.67 ps late at SS, and with
+  the spares in the database the pick is the one that current wires give.
+  No attempt was made to move the reference back, since that would tune the
+  figure rather than mend a cause (``runs/spares-1.4.1.rst``).
+* The budget reference itself depends on whether the wires were estimated
+  after the last legalization; the tree stage does not estimate them before
+  reading the budgets.
+* The control proof (the released netlist without the change against the
+  rehearsal RTL) ended undecided again on the form in use: 14 lanes, exit 2
+  after 1,285 s of its 1,800 s budget, no relation between the registers
+  found. It is not a decided failure, so that item stays open. The 21-lane control was not run.
+* The spares are placed, not fixed, and the later legalizations moved some
+  of them up to 4.1 um from their cluster point at 21 lanes.
+* The clock gates are one cluster in four by index, so in the band they
+  stand in four columns of every row and their reach is 73.5 um, against a
+  limit derived from that grid (75.8 um), not from 15 um.
+* The first global route's count moves by up to 21 edges with changes that
+  leave the congestion map as it is (``make congestion-spares``), so the
+  21-lane aim of 28 edges, met at 16, rests on where repair buffers fall.
+* Left from release 1.4: the ECO stage refuses nets wired on M6 or above; a
+  spare flop's clock path is tested only on a test description; the ASAP7
+  LEF has no antenna rules; the cluster grid expects one row of SRAMs along
+  the north edge.
+
+
 Release 1.4
 ===========
 

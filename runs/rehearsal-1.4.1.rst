@@ -136,12 +136,17 @@ signoff/GRADE-rehearsal.toml --only drc`` at the sign-off's own draw
      - pass
      - 44,549
      - (13, 1), (13, 3), (14, 2), (14, 3)
+   * - ``ccalf-l21-rehearsal``, sign-off's draw, in the release run
+       (``runs/release-1.4.1.rst``)
+     - pass
+     - 44,751
+     - (14, 1), (17, 2)
 
 Windows are named (column, row) on the 29 x 20 grid of 9.7 x 9.5 um from the
 die's south-west corner. At 14 lanes, 7 of the 9 windows that the changed
 nets cross were drawn in three runs; (7, 2) and (9, 1) were not. At 21
-lanes, 4 of 12 were drawn in one run; (13, 2), (14, 1), (15, 2), (15, 3),
-(16, 2), (16, 3), (17, 2) and (17, 3) were not. Each run took 15 to 45
+lanes, 6 of 12 were drawn in two runs; (13, 2), (15, 2), (15, 3), (16, 2),
+(16, 3) and (17, 3) were not. Each run took 15 to 45
 minutes beside the other runs, so the draws were not carried on to cover
 every window: this item stays open. The same seed draws the same windows on
 the release GDS and on the ECO GDS (the markers counts of the sign-off's

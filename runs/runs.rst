@@ -433,3 +433,14 @@ leave. Area is the standard-cell area without the SRAMs.
      - 
      - 0 (router), 0 beyond the stock rules
      - no cell added, removed or moved
+   * - ``release-1.4.1``
+     - ``7aa391a`` / ``8463928``, layouts built anew in clean clones
+       (``release-1.4.1.rst``)
+     - GDS and views, ``make signoff RELEASE=1`` with the rehearsal, both
+       grades
+     - +39.7 / +39.4
+     - 0
+     - +7.1 / +6.3; 3,150 / 3,557 hold buffers
+     - 108 / 16 edges
+     - 0 beyond the stock rules
+     - 12,873 / 13,306
