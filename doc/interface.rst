@@ -215,8 +215,10 @@ Enable
 
 CTRL.enable is part of the configuration record and is sampled with the
 picture descriptor at each first beat. A picture that starts while enable is
-0 is taken and discarded at full rate. It produces no statistics and no
-message. Changing enable never cuts a picture.
+0 is taken and discarded at one beat a cycle, with one idle cycle near the
+start of the picture, once the drain band of the picture before has ended.
+It produces no statistics and no message. Changing enable never cuts a
+picture.
 
 Result stream
 -------------
@@ -224,8 +226,9 @@ Result stream
 Each slice produces one message. ``res_first`` is high on its first beat and
 ``res_last`` on its last. A receiver that sees ``res_first`` drops any
 message that it has not seen end, which is how a message cut by a core reset
-is recognised. ``res_data`` holds its value while ``res_valid`` is high and
-``res_ready`` is low.
+is recognised. ``res_valid``, ``res_first``, ``res_last`` and ``res_data``
+hold while ``res_valid`` is high and ``res_ready`` is low, except across a
+core reset.
 
 .. list-table::
    :header-rows: 1
@@ -388,9 +391,12 @@ The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Registers are 32 bits.
      - STATUS
      - [0] frame_error, [1] configured, [2] transfer_pending
      - 0
-     - frame_error is sticky and cleared by writing 1 to it. configured
-       is high while the core holds a record. transfer_pending is high
-       from a transfer's start until its acknowledge returns.
+     - frame_error is sticky and cleared by writing 1 to it. It is set once
+       the block has processed the offending beat, which waits for the
+       beats ahead of it and for a drain band in progress, and then crosses
+       to ``hclk``. configured is high while the core holds a record.
+       transfer_pending is high from a transfer's start until its
+       acknowledge returns.
 
 Unused bits read 0. Reads of other addresses return 0 with OKAY.
 
@@ -404,6 +410,8 @@ Transfers
      - Response
    * - Read, any size
      - Zero wait states, OKAY. ``ahb_hrdata`` is valid in the data phase.
+       A read returns the whole word of its aligned address, and the
+       master takes the byte lanes of its size.
    * - Write, word size, mapped address, value in range
      - One wait state (``ahb_hreadyout`` low in the first data-phase cycle),
        then OKAY. The register changes at the end of the second data-phase
@@ -419,8 +427,9 @@ Transfers
      - Zero wait states, OKAY.
 
 Range checks: PASSES 1 to 8, WIDTH a multiple of 64 from 128 to 3,840,
-HEIGHT a multiple of 8 from 16 to 4,320. Bits above a field's width must be
-0, or the write is out of range. CTRL and LAMBDA have no range. A read in the
+HEIGHT a multiple of 8 from 16 to 4,320. In PASSES, WIDTH and HEIGHT, bits
+above the field must be 0, or the write is out of range. CTRL, LAMBDA and
+STATUS have no range and ignore bits above their fields. A read in the
 address phase that follows a write returns the value that the write left.
 
 Configuration transfer

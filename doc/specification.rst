@@ -290,8 +290,9 @@ of 1/16384 of a squared sample.
 Decision time
 ~~~~~~~~~~~~~
 
-The decision time of a slice runs from the cycle when its statistics are
-complete to the acceptance of the last beat of its message, with
+The decision time of a slice runs from the later of the cycle when its
+statistics are complete and the acceptance of the last beat of the previous
+slice's message, to the acceptance of the last beat of its own message, with
 ``res_ready`` high. The RTL must not exceed::
 
     T(N, P) = P * (60*N + 12800) + 24*N*dump + 128
@@ -613,10 +614,13 @@ the coarse enable and the load together from the root clock.
 
 The gate samples its enable while the clock is low, a gate delay and its
 sub-tree ahead of its flops' edge, so every enable comes from registers or a
-shallow decode of them. Three enables include input ports: the result port
+shallow decode of them. Four enables include input ports: the result port
 register's (``res_ready``), the sample entries' and the picture start's
-(``smp_valid``, ``smp_sof``) and the AHB address phase's (``ahb_hsel``,
-``ahb_htrans``, ``ahb_hready``). Each is timed from that port's budget.
+(``smp_valid``, ``smp_sof``), the AHB address phase's (``ahb_hsel``,
+``ahb_htrans``, ``ahb_hready``) and that of the crossing bus's first stage
+(``u_refbus.u_gate_a``), which takes ``ref_in_valid`` straight from its port
+and is clocked early for it (see Clock trees). Each is timed from that port's
+budget, 400 ps for ``ref_in_valid``.
 
 A register with a synchronous reset is reset only when its gate is open, so
 the enable of every gate whose flops have a reset value includes the reset
