@@ -252,13 +252,26 @@ ahb-reset:
 	$(SIM) --top ahb_reset_tb -D CCALF_LANES=$(LANES) $(SOURCES) tests/models/fakeram7_256x256.sv \
 	    tests/models/ICGx1_ASAP7_75t_L.sv tests/directed/ahb_reset_tb.sv 2>&1 | tee $(BUILD)/ahb_reset.log
 
+# STATUS across the configuration crossing: polls after a commit, two commits and hresetn, and short core
+# resets after a commit
+.PHONY: cfg-status cfg-status-fault
+cfg-status:
+	@mkdir -p $(BUILD)
+	$(SIM) --top cfg_status_tb -D CCALF_LANES=$(LANES) $(SOURCES) tests/models/fakeram7_256x256.sv \
+	    tests/models/ICGx1_ASAP7_75t_L.sv tests/directed/cfg_status_tb.sv 2>&1 | tee $(BUILD)/cfg_status.log
+
+# The STATUS test on the RTL, then on a copy whose transfer_pending covers only a started transfer and on
+# a copy whose core reset raises the frame-error request, where it must fail
+cfg-status-fault:
+	LANES=$(LANES) bash scripts/cfg_status_fault.sh
+
 # Both reset tests on the RTL, then on a copy whose LAMBDA gate lacks hresetn in its enable, where both
 # must fail
 .PHONY: reset-fault
 reset-fault:
 	LANES=$(LANES) bash scripts/gate_reset_fault.sh
 
-project-checks: check-final scan-sim reset-x ahb-reset enable-flops check-views check-spares check-spares-faults \
+project-checks: check-final scan-sim reset-x ahb-reset cfg-status enable-flops check-views check-spares check-spares-faults \
     check-constraints-final report-gates
 
 # Spare cells of the final layout: inputs on tie nets, none on a chain or a tree, full clusters within
@@ -348,13 +361,15 @@ early: $(BUILD)/placed.odb
 CI_STEPS := model-tests function ci-flow early grade-bench gating-checks
 
 # The RTL's gating rule and its resets: enable registers against the listed exceptions, every register with
-# a reset value after each reset alone, and the AHB registers after hresetn alone in mid-traffic
+# a reset value after each reset alone, the AHB registers after hresetn alone in mid-traffic, and STATUS
+# across the crossing with its faulty copies
 .PHONY: gating-checks
 gating-checks:
 	status=0; \
 	$(MAKE) --no-print-directory enable-flops || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory ahb-reset || status=1; \
+	$(MAKE) --no-print-directory cfg-status-fault || status=1; \
 	exit $$status
 
 # The 21-lane grade's lock, design and bench, on the sources alone

@@ -395,8 +395,9 @@ The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Registers are 32 bits.
        the block has processed the offending beat, which waits for the
        beats ahead of it and for a drain band in progress, and then crosses
        to ``hclk``. configured is high while the core holds a record.
-       transfer_pending is high from a transfer's start until its
-       acknowledge returns.
+       transfer_pending is high from the read that follows a commit, from
+       the release of ``hresetn`` and while the core asks for a record,
+       until the core holds the committed set.
 
 Unused bits read 0. Reads of other addresses return 0 with OKAY.
 
@@ -482,7 +483,8 @@ Each reset acts on its own domain only.
    * - ``hresetn`` alone
      - Registers and the committed set return to their defaults, and the
        defaults are sent to the core, which takes them at its next picture.
-       The picture in progress is not disturbed. A transfer in the first
+       A picture that starts before the defaults are in the core keeps the
+       core's record. The picture in progress is not disturbed. A transfer in the first
        ``hclk`` cycle after ``hresetn`` rises is served.
    * - Both
      - As the two together. The core starts with the default record.

@@ -510,7 +510,11 @@ side loads a transfer register (no reset) and toggles a request, the core
 captures the record when it sees the toggle through a two-stage synchronizer
 and returns an acknowledge toggle. The core's request level ("configuration
 needed") is set by its reset and cleared by a capture. Status crosses the
-other way by toggles (frame error) and synchronized levels (configured).
+other way by synchronized levels (configured) and by a four-phase handshake
+(frame error). The core raises a frame-error request once the previous
+handshake has ended and holds any error that comes meanwhile, and the ``hclk``
+side takes each raised request once. A core reset only lowers the request, so
+it never sets frame_error.
 
 Clock trees
 -----------

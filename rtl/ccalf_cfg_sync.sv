@@ -38,9 +38,12 @@ module ccalf_cfg_sync
   logic capture;
 
   // Frame error
-  logic fe_toggle;
-  logic fe_seen;
-  logic fe_seen_last;
+  logic fe_request;
+  logic fe_owed;
+  logic fe_launch;
+  logic fe_ack;
+  logic fe_ack_seen;
+  logic fe_request_seen;
 
   // Record request: toggle handshake, hclk to clk
   ccalf_sync u_sync_request (
@@ -70,17 +73,26 @@ module ccalf_cfg_sync
     .q  (st_configured)
   );
 
-  // Frame error: toggle, clk to hclk
+  // Frame error request: four-phase handshake, clk to hclk
   ccalf_sync u_sync_frame_error (
     .clk(hclk),
-    .d  (fe_toggle),
-    .q  (fe_seen)
+    .d  (fe_request),
+    .q  (fe_request_seen)
+  );
+
+  // Frame error acknowledge, hclk to clk
+  ccalf_sync u_sync_frame_error_ack (
+    .clk(clk),
+    .d  (fe_ack),
+    .q  (fe_ack_seen)
   );
 
   assign pending = request ^ ack_seen;
   assign start   = settled && !pending && (dirty || need_seen);
 
-  assign st_transfer_pending = pending;
+  // Report a transfer as pending from the registered commit on, and while the set is dirty or the core
+  // asks for one, because the request toggles only a cycle or two later and the poll must not see a gap
+  assign st_transfer_pending = pending || dirty || commit_pulse || need_seen;
 
   // Hold off new records for 16 hclk cycles after hresetn. The reset can flip the request
   // toggle while an older toggle is still in flight, so the core can capture up to three clk
@@ -152,22 +164,27 @@ module ccalf_cfg_sync
   always_ff @(posedge capture_clk)
     core_cfg <= transfer;
 
-  // Toggle on each frame error. Reset clears the toggle only once the need level is up, so the
-  // hclk side, which ignores the toggle while the core asks for a record, never takes the clear
-  // for an event. No frame error can occur before a record has been captured.
+  // Raise the request for a frame error once the previous handshake has ended, and hold an error that
+  // comes meanwhile. Reset only lowers the request, which the hclk side never takes for an event.
+  assign fe_launch = !fe_request && !fe_ack_seen && (fe_owed || frame_error);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (need)
-        fe_toggle <= 1'b0;
-    end else if (frame_error) begin
-      fe_toggle <= !fe_toggle;
+      fe_request <= 1'b0;
+      fe_owed    <= 1'b0;
+    end else begin
+      if (fe_launch)
+        fe_request <= 1'b1;
+      else if (fe_ack_seen)
+        fe_request <= 1'b0;
+      fe_owed <= (fe_owed || frame_error) && !fe_launch;
     end
   end
 
-  // Detect an edge of the synchronized toggle
+  // Take each raised request once, and acknowledge it
   always_ff @(posedge hclk)
-    fe_seen_last <= fe_seen;
+    fe_ack <= fe_request_seen;
 
-  assign st_frame_error_event = (fe_seen ^ fe_seen_last) && !need_seen;
+  assign st_frame_error_event = fe_request_seen && !fe_ack;
 
 endmodule

@@ -74,8 +74,9 @@ reason = "burst and protection are ignored, and htrans[1] alone tells a transfer
 # Handshake toggles and levels of the configuration transfer, each through a two-flop synchronizer
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync.request", "u_cfg_sync.ack", "u_cfg_sync.need", "u_cfg_sync.core_cfg_valid", "u_cfg_sync.fe_toggle"]
-reason = "request and acknowledge toggles, need and configured levels, and the frame-error toggle"
+from = ["u_cfg_sync.request", "u_cfg_sync.ack", "u_cfg_sync.need", "u_cfg_sync.core_cfg_valid",
+        "u_cfg_sync.fe_request", "u_cfg_sync.fe_ack"]
+reason = "request and acknowledge toggles, need and configured levels, and the frame-error request and acknowledge"
 
 # Asynchronous core reset into its synchronizer
 [[crossing]]
