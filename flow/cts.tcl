@@ -260,8 +260,11 @@ if {[dict size $clock_leads]} {
         lassign [$gate getLocation] gx gy
 
         # Try the tree nets near the gate that arrive no later than wanted, latest first, and reach further
-        # out until one brings the registers to the aim or ahead of it
+        # out until one brings the registers to the aim or ahead of it. Only ungated nets of the gate's own
+        # clock qualify: a net of the hclk tree or behind another gate can arrive early enough too.
         set old [$clock_pin getNet]
+        set root [tree_root $old]
+        if {$root eq ""} { error "cts: the clock of $gate_name comes from no port through buffers alone" }
         set placed 0
         set tried {}
         foreach radius {40 80 160 320} {
@@ -272,7 +275,7 @@ if {[dict size $clock_leads]} {
                 lassign [$inst getLocation] x y
                 if {abs($x - $gx) + abs($y - $gy) > $reach} continue
                 set output [[$inst findITerm Y] getNet]
-                if {[$output getSigType] ne "CLOCK" || $output eq $old} continue
+                if {[$output getSigType] ne "CLOCK" || $output eq $old || [tree_root $output] ne $root} continue
                 set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
                 if {$arrival <= $wanted} { lappend candidates [list $arrival $output [$inst getName]] }
             }
@@ -296,8 +299,8 @@ if {[dict size $clock_leads]} {
             insert_before [list $clock_pin] $delay_master ${tag}_clklead_$count $gx $gy
         }
         estimate_parasitics -placement
-        puts [format "cts: %s and its %d registers moved from %.1f to %.1f ps, %.1f ps ahead of the mean, after %d delay buffers" \
-            $gate_name [llength $sinks] $before [sinks_arrival $sinks] [expr {$clk_mean - [sinks_arrival $sinks]}] $count]
+        puts [format "cts: %s and its %d registers moved from %.1f to %.1f ps, %.1f ps ahead of the mean, after %d delay buffers, on a net of %s" \
+            $gate_name [llength $sinks] $before [sinks_arrival $sinks] [expr {$clk_mean - [sinks_arrival $sinks]}] $count $root]
     }
 }
 

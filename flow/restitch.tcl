@@ -5,10 +5,11 @@
 # scan flops then needs few buffers. Each chain keeps its flops, its domain order and its lockup latch.
 set block [ord::get_db_block]
 
-# Next scan pin on a net, through the buffers and inverters that repair put on it
+# Next scan pin on a net, through the buffers and inverters that repair put on it (chains of nine inverters
+# were seen on a flop output that also feeds logic)
 proc next_scan_pin {net} {
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 40 && [llength $nets]} {incr depth} {
         set further {}
         foreach net $nets {
             foreach term [$net getITerms] {
