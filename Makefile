@@ -71,18 +71,23 @@ $(BUILD)/cts.sha256: $(BUILD)/placed.odb FORCE
 $(BUILD)/route.sha256: $(BUILD)/cts.odb FORCE
 	$(call hash_inputs,$< flow/route.tcl $(FLOW_SCENES),$(PNR_VERSION))
 $(BUILD)/eco.sha256: $(BUILD)/route.odb FORCE
-	$(call hash_inputs,$< flow/eco.tcl flow/port_hold.tcl $(FLOW_SCENES),$(PNR_VERSION))
+	$(call hash_inputs,$< flow/eco.tcl flow/port_hold.tcl flow/eco_ports.tcl $(FLOW_SCENES),$(PNR_VERSION))
 
 $(BUILD)/%.odb: $(BUILD)/%.sha256
 	@echo "$*: running flow/$*.tcl"
 	@start=$$SECONDS; $(PNR) flow/$*.tcl 2>&1 | tee $(BUILD)/$*.log; \
 	    echo "$*: $$((SECONDS - start)) s" | tee -a $(BUILD)/times.txt
 
-# The ECO stage first times the inputs at FF alone, in each mode
+# The ECO stage times the inputs at FF alone in each mode, before its edits and again after them
 $(BUILD)/eco.odb: $(BUILD)/eco.sha256
-	@echo "eco: running flow/port_hold.tcl and flow/eco.tcl"
+	@echo "eco: running flow/port_hold.tcl, flow/eco.tcl, flow/port_hold.tcl on its result and flow/eco_ports.tcl"
 	@start=$$SECONDS; for mode in func shift; do MODE=$$mode $(PNR) flow/port_hold.tcl 2>&1 | tee $(BUILD)/port_hold_$$mode.log; done; \
 	    $(PNR) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log; \
+	    for mode in func shift; do \
+	        MODE=$$mode PORT_HOLD_STAGE=eco $(PNR) flow/port_hold.tcl 2>&1 | tee $(BUILD)/port_hold_eco_$$mode.log \
+	            || { rm -f $(BUILD)/eco.odb; exit 1; }; \
+	    done; \
+	    $(PNR) flow/eco_ports.tcl 2>&1 | tee $(BUILD)/eco_ports.log || { rm -f $(BUILD)/eco.odb; exit 1; }; \
 	    echo "eco: $$((SECONDS - start)) s" | tee -a $(BUILD)/times.txt
 
 $(BUILD)/placed.odb: $(BUILD)/place.sha256

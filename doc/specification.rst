@@ -601,7 +601,9 @@ nearest that corner's mean, which lay up to 10 ps earlier at FF in the
 21-lane tree. The flow then read the inputs of stage A 5.5 ps better than
 sign-off. The ECO stage of both grades therefore first times the routed
 layout at FF alone in each mode (``flow/port_hold.tcl``) and gives every
-input end under its margin there a delay buffer too.
+input end under its margin there a delay buffer too. Its clock edits move
+the mean again, so it then times its own result at FF alone and gives any
+input end still under the margin a delay buffer (``flow/eco_ports.tcl``).
 
 Clock gating
 ------------

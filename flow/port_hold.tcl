@@ -10,8 +10,10 @@ set_thread_count $threads
 set mode $::env(MODE)
 set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 
+# The routed database, or with PORT_HOLD_STAGE=eco the ECO's, once its clock edits have moved the mean
+set stage [expr {[info exists ::env(PORT_HOLD_STAGE)] ? $::env(PORT_HOLD_STAGE) : "route"}]
 foreach lib [concat $fast_libs [list $sram_lib]] { read_liberty $lib }
-read_db $build_dir/route.odb
+read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 source $platform_dir/setRC.tcl
@@ -27,9 +29,9 @@ foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -gro
     if {[get_property $pin is_port]} continue
     lappend ends [format "%s\t%.2f" [get_full_name $pin] [get_property $path slack]]
 }
-set path $build_dir/port_hold_$mode.txt
+set path $build_dir/port_hold_[expr {$stage eq "route" ? "" : "${stage}_"}]$mode.txt
 set file [open $path w]
 puts $file [join $ends \n]
 close $file
-puts [format "port_hold: %s at FF alone, worst hold %.1f ps, %d input ends under %s ps, written to %s" \
-    $mode [sta::worst_slack -min] [llength $ends] $eco_hold_margin $path]
+puts [format "port_hold: %s at FF alone on %s.odb, worst hold %.1f ps, %d input ends under %s ps, written to %s" \
+    $mode $stage [sta::worst_slack -min] [llength $ends] $eco_hold_margin $path]
