@@ -223,7 +223,7 @@ namespace eval hold_report {
         }
     }
 
-    proc is_hold_buffer {inst} { regexp {^(eco_)?hold_?[0-9]+$} [$inst getName] }
+    proc is_hold_buffer {inst} { regexp {^(eco_(port_)?)?hold_?[0-9]+$} [$inst getName] }
 
     # Hold buffers of the repair, gathered into chains from the first buffer after the original driver
     proc collect_chains {} {
@@ -352,7 +352,7 @@ namespace eval hold_report {
         }
 
         say ""
-        say "Hold buffers (instances hold<N> of the repairs and eco_hold_<N> of the ECO) by class of the chain that they form"
+        say "Hold buffers (instances hold<N> of the repairs, eco_hold_<N> and eco_port_hold_<N> of the ECO) by class of the chain that they form"
         say "(class from get_fanin -startpoints_only and get_fanout -endpoints_only of the chain, or, for\
             $by_timing chains that allow more than one, from find_timing_paths -through; worst hold slack\
             of the endpoints that the chains reach, over all four scenes, from get_property slack_min)"

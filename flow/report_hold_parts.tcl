@@ -23,7 +23,7 @@ set tolerance 0.2
 
 # Find the hold buffers and the endpoints they reach
 set buffers {}
-foreach cell [get_cells {hold* eco_hold_*}] {
+foreach cell [get_cells {hold* eco_hold_* eco_port_hold_*}] {
     if {[regexp {^(eco_)?hold_?[0-9]+$} [get_full_name $cell]]} { lappend buffers $cell }
 }
 if {![llength $buffers]} { error "report_hold_parts: no instance named hold<N> in $build_dir/$stage.odb" }
