@@ -45,11 +45,11 @@ Views
 The abstract, the four Liberty files, both views' copies of the constraints
 and the list of spare cells are committed under ``handoff/``, and sign-off
 compares them with the ones that each build writes. The netlist, the
-parasitics and the GDS stay build products. Those of release 1.4.1's layouts,
+parasitics and the GDS stay build products. Those of release 1.4.2's layouts,
 in ``build/ccalf/`` and ``build/ccalf-l21/``, are as follows. They are the
-layouts on which the figures of release 1.4.1 were recorded; the release runs
-(``runs/release-1.4.1.rst``) rebuild both from a fresh clone with an empty
-build folder and hold the committed views to them:
+layouts on which the figures of release 1.4.2 were recorded
+(``runs/crossing-1.4.2.rst``); the release runs rebuild both from a fresh
+clone with an empty build folder and hold the committed views to them:
 
 .. list-table::
    :header-rows: 1
@@ -58,29 +58,34 @@ build folder and hold the committed views to them:
      - Size
      - SHA-256
    * - 14 lanes, ``ccalf.v`` (synthesized)
-     - 9,033,252 bytes
-     - ``a5ff68af5f5615790fd1089b250cded22485df874d607d95d6f745c1c80d87fe``
+     - 8,991,861 bytes
+     - ``e676aba1aa586f9c224f2a7ebb5f82ecbe7efc2e7d21351914900fea34cdfd9e``
    * - 14 lanes, ``final.gds``
-     - 124,503,180 bytes
+     - 123,953,720 bytes
      - differs between builds (write time)
    * - 14 lanes, ``handoff/ccalf.v``
-     - 10,212,228 bytes
-     - ``61be87bba34eb9ba83bb519d7712bea5121776fb42944ab149359a7627a82167``
+     - 10,297,380 bytes
+     - ``4e90f63be854078118281f03573f8b564db4fc040bbb48e4143fd60bcb735953``
    * - 14 lanes, ``final.def``
-     - 109,942,986 bytes
-     - ``82a9edb37c65d8295be7137734068ea1655c3f9ac680b5cb0073689b9e13e114``
+     - 109,615,552 bytes
+     - ``51099727eef5271254b9aea910f2bd3b67ec6b64aa60ff69e3b2a32ca7bf61c3``
    * - 21 lanes, ``ccalf.v`` (synthesized)
-     - 9,365,177 bytes
-     - ``26ad94b6bbe5b55656af18ca43180b844a2e6c1bf47733848e8aa870d64be777``
+     - 9,483,534 bytes
+     - ``0d36ce66757a9ced95d8340f65618a06819c91dbfd68c4e6cadb01173ad66f8a``
    * - 21 lanes, ``final.gds``
-     - 124,556,384 bytes
+     - 125,421,312 bytes
      - differs between builds (write time)
    * - 21 lanes, ``handoff/ccalf.v``
-     - 10,523,293 bytes
-     - ``669764c031abeff405aa07301714a73b7339960d4e9f660678dfd990836ecd51``
+     - 10,569,016 bytes
+     - ``2b897e260c3ffda336b19ac309e0b2970884aeff5b505dd43beca6681b275261``
    * - 21 lanes, ``final.def``
-     - 110,269,530 bytes
-     - ``79f0c80c80a671001052e57b25a143244547d06ac9624f62fae0a2df8bd1159d``
+     - 111,150,675 bytes
+     - ``a36472ff87a648ef1d8842ef0fe5a867192d902396da5fa2969089089f14272d``
+
+Release 1.4.1's layouts (release runs at ``7aa391a`` and ``8463928``) had
+the synthesized netlists ``a5ff68af...`` and ``26ad94b6...``, the final
+netlists ``61be87bb...`` and ``669764c0...`` and the DEFs ``82a9edb3...`` and
+``79f0c80c...`` of the 14- and 21-lane grades (``runs/release-1.4.1.rst``).
 
 Release 1.4's layouts (release runs at ``0b8d406``) had the final netlists
 ``ef0dec6d...`` and ``c01f4345...`` and the DEFs ``a96610fd...`` and
@@ -426,41 +431,36 @@ Clock-tree latency
 ------------------
 
 Balance the registers of your top that talk to the block against the mean
-clock arrival at the block's registers, counted from its clock pin (the
-recorded sign-offs of release 1.3):
+clock arrival at the block's registers, counted from its clock pin, in both
+modes (``make report-clocks`` on release 1.4.2's layouts, extracted):
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - SS
-     - TT
      - FF
    * - ``clk``, 14 lanes
-     - 246.2 ps
-     - 190.3 ps
-     - 161.5 ps
+     - 234.6 ps
+     - 155.4 ps
    * - ``hclk``, 14 lanes
-     - 247.6 ps
-     - 187.3 ps
-     - 154.6 ps
+     - 242.1 ps
+     - 151.7 ps
    * - ``clk``, 21 lanes
-     - 242.9 ps
-     - 187.9 ps
-     - 159.5 ps
+     - 240.6 ps
+     - 157.3 ps
    * - ``hclk``, 21 lanes
-     - 247.7 ps
-     - 186.3 ps
-     - 152.7 ps
+     - 246.9 ps
+     - 152.6 ps
 
 The registers of the crossing bus's stage A are clocked about 18 ps (21
 lanes) or 16 ps (14 lanes) ahead of the ``clk`` mean at SS on purpose
 (specification, Clock trees).
 
 The two trees arrive together by design, since both clocks share their edges
-in the shift mode. The skew inside the block is 27.6 ps (14 lanes) and
-28.3 ps (21 lanes) at SS (``make report-clocks``). The six SRAMs are clocked
-64 to 74 ps (SS) ahead of the registers, on branches of their own. The views
+in the shift mode. The skew inside the block is 27.8 ps in both grades at SS
+(``make report-clocks``). The six SRAMs are clocked 68 to 72 ps (SS) ahead of
+the registers, on branches of their own. The views
 give the spread of the insertion delay on the clock pins
 (``min_clock_tree_path`` and ``max_clock_tree_path``); the lower end is the
 SRAMs.
@@ -616,6 +616,25 @@ keeps every cell, pin, the clock tree and M6 to M9 of the release, and
 release runs both rehearsals gave SIGNOFF PASS with 30 checks, no cell
 added, removed, moved or resized, and setup and hold within 0.7 ps of the
 grade's own (``runs/release-1.4.rst``).
+
+Taking release 1.4.2 in place of release 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstracts, pins, outline, ports, clocks, budgets, both views' copies of
+the constraints, the registers and the content and grid of the spare
+clusters are release 1.4.1's, so your floorplan and constraints stay as they
+are. The RTL of the configuration crossing changed, and both grades were
+built anew from synthesis. Take again, for each grade you use: the four
+Liberty files, the netlist, the parasitics, the GDS and the spare list
+(every spare keeps its name, cell and cluster; 1,550 of the 1,725 at 14 lanes
+and 1,549 at 21 lanes stand on other sites). Time your top again with the new
+views.
+
+Firmware sees two changes. STATUS.transfer_pending now reads 1 from the read
+that follows a commit, from the release of ``hresetn`` and while the core
+asks for a record, until the core holds the committed set, so step 4 of the
+reset and configuration sequence ends only once the record is in the core.
+A core reset no longer sets STATUS.frame_error.
 
 Taking release 1.4.1 in place of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,3 +1,197 @@
+Release 1.4.2
+=============
+
+Release 1.4.2 mends the configuration and status crossing between ``hclk``
+and ``clk``. STATUS.transfer_pending now reads 1 from the read that follows a
+commit, from the release of ``hresetn`` and while the core asks for a
+record, until the core holds the committed set, so that polling for
+transfer_pending 0 and configured 1 is a safe end of the configuration
+sequence. Frame errors cross by a four-phase request and acknowledge, and a
+core reset no longer sets STATUS.frame_error. No other RTL changed. The
+ports, pins, outline, clocks, limits, registers, both abstracts (byte for
+byte) and the content and grid of the 100 spare clusters are release
+1.4.1's. Both grades were built anew from synthesis, so the synthesized and
+routed netlists, the layouts, the parasitics, the GDS, the Liberty views and
+the spare lists change (``runs/crossing-1.4.2.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Layout
+     - Sign-off
+   * - ``ccalf``, 14 lanes
+     - ``9f141b2``
+     - SIGNOFF PASS, 29 checks (``make record``), every project check, and
+       the rehearsal's record, 12 checks pass
+   * - ``ccalf-l21``, 21 lanes
+     - ``6a9234f`` (``9f141b2`` rebuilds it byte for byte)
+     - SIGNOFF PASS, 29 checks (``make LANES=21 record``), every project
+       check, and the rehearsal's record, 12 checks pass
+
+Release 1.4.1 stays buildable from its commit: check out ``434f311`` in a
+fresh clone and run ``make handoff``, which gave its 14-lane DEF
+``82a9edb3`` and netlist ``61be87bb`` again at 8 threads here
+(``runs/crossing-1.4.2.rst``).
+
+What changed
+------------
+
+* ``rtl/ccalf_cfg_sync.sv``: transfer_pending is the request toggle's
+  pending state or ``dirty``, the registered commit pulse or the
+  synchronized need level. The frame-error toggle and its mask gave way to
+  ``fe_request`` and ``fe_ack``, each through a two-flop synchronizer. The
+  sign-off configurations list both in the crossing table, and
+  ``scripts/gating_exceptions.csv`` names ``fe_request``.
+* ``tests/directed/cfg_status_tb.sv`` (``make cfg-status``, in the project
+  checks) and ``make cfg-status-fault`` (in the test command), which runs it
+  on two planted faults (``tests/directed/README.rst``).
+* The tree stage's clock-lead step takes only an ungated net of the gate's
+  own clock; on the first build of the new netlist it had moved
+  ``u_refbus.u_gate_a`` onto a leaf of the gated ``hclk`` tree. The scan
+  restitch follows up to 40 buffers and inverters instead of 8.
+* The ECO stage times the inputs at FF alone again after its own clock
+  edits and gives any end still under its margin a delay buffer
+  (``flow/eco_ports.tcl``; one end at 14 lanes, none at 21).
+* The interface page says what transfer_pending covers and that a picture
+  started before the defaults of an ``hresetn`` are in the core keeps the
+  core's record.
+
+Targets and figures
+-------------------
+
+The "before" figures are release 1.4.1's. The "after" figures are the record
+runs of release 1.4.2 (``make record`` on the 14-lane layout of ``9f141b2``
+and ``make LANES=21 record`` on the 21-lane layout of ``6a9234f``, figures in
+``runs/signoff.csv``) and the flow's reports on the same layouts
+(``runs/crossing-1.4.2.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ``ccalf`` 1.4.1
+     - ``ccalf`` 1.4.2
+     - ``ccalf-l21`` 1.4.1
+     - ``ccalf-l21`` 1.4.2
+   * - Setup at SS, both modes
+     - at least +25 ps
+     - +39.7 ps
+     - +45.8 ps
+     - +39.4 ps
+     - +41.1 ps
+   * - Hold at FF, both modes
+     - at least +5 ps
+     - +7.1 ps
+     - +6.1 ps
+     - +6.3 ps
+     - +5.4 ps
+   * - Logic power
+     - at most 19.9 / 24.4 mW
+     - 18.08 mW
+     - 18.02 mW
+     - 22.28 mW
+     - 22.32 mW
+   * - SLVT share, spares apart
+     - at most 25%
+     - 6.2%
+     - 11.9%
+     - 6.0%
+     - 8.4%
+   * - ``clk`` at SS, registers, skew
+     - at most 260 ps, 30 ps
+     - 229.4 to 257.4 ps, 28.0 ps
+     - 219.3 to 247.1 ps, 27.8 ps
+     - 225.6 to 253.4 ps, 27.7 ps
+     - 222.3 to 250.1 ps, 27.8 ps
+   * - ``hclk`` mean against ``clk``
+     - within 15 ps
+     - +1.7 ps
+     - +7.5 ps
+     - +5.6 ps
+     - +6.3 ps
+   * - SRAMs ahead of the registers
+     - 40 to 80 ps
+     - 64.3 ps
+     - 68.3 ps
+     - 74.3 ps
+     - 72.0 ps
+   * - Spare reach by kind, clusters' area
+     - 15 um; 1 to 2%
+     - 13.7 um; 1.53%
+     - 13.7 um (``NOR2``); 1.53%
+     - 13.7 um; 1.48%
+     - 13.7 um (``NOR2``, ``AOI22``); 1.48%
+   * - Hold buffers (aim)
+     - at most 3,000
+     - 3,150 (not met)
+     - 3,136 (not met)
+     - 3,557 (not met)
+     - 2,722 (met)
+   * - First global route (aim)
+     - at most 61 / 28 edges
+     - 108 (not met)
+     - 136 (not met)
+     - 16 (met)
+     - 21 (met)
+   * - Abstract
+     - unchanged
+     - LEF byte for byte
+     - the same
+     - LEF byte for byte
+     - the same
+   * - View check items
+     - every item
+     - 78
+     - 78
+     - 83
+     - 83
+   * - Mutants, general and control
+     - at least 26 of 30, 14 of 20
+     - 30, 20
+     - 30, 20
+     - 30, 20
+     - 30, 20
+
+Checks of release 1.4.2
+-----------------------
+
+* ``make record`` on the 14-lane layout of ``9f141b2`` and ``make LANES=21
+  record`` on the 21-lane layout of ``6a9234f``: SIGNOFF PASS with 29 checks
+  each. The 14-lane record at ``6a9234f`` had passed too, with hold at FF
+  +4.4 ps, which led to the ECO stage's second input pass.
+* ``make record-rehearsal`` of both grades: 12 checks pass in each grade,
+  ``frozen`` 13 of 13; ``make eco-metal``: 11 nets a grade, none above M5.
+* ``make equivalence-final``: EQUIVALENT (exit 0) in both grades.
+* ``make -k project-checks`` of both grades, ``cfg-status`` included: every
+  check passes (14 lanes on the layout of ``6a9234f``).
+* ``make cfg-status-fault``: the STATUS test passes on the RTL and fails on
+  both planted faults; on the release 1.4.1 RTL it fails all four cases.
+
+Known weaknesses added or left in release 1.4.2
+-----------------------------------------------
+
+* The 14-lane hold buffers stay over the aim (3,136), and the 14-lane first
+  global route over its aim (136 edges, all with free tracks). Both moved
+  with the new netlist; neither was tuned.
+* The ECO stage's input buffers depend on the register that the port
+  budgets count from, which the tree stage picks from stale wires and the
+  ECO's clock edits move again; on this netlist 291 input ends at 14 lanes
+  took a delay buffer in the ECO (1 in release 1.4.1).
+* The STATUS test (``tests/directed/README.rst``) runs one seed and one
+  phase between the clocks in three of its cases, and its sweep of core
+  resets runs in sequence, so each step starts from the state that the one
+  before left.
+* Left from release 1.4.1: the rehearsal's control proof is undecided and
+  not every DRC window of its changed nets has been drawn (both listed in
+  ``runs/rehearsal-1.4.1.rst``); the spares are placed, not fixed; the clock
+  gates of the clusters stand in four columns; the ECO stage refuses nets
+  wired on M6 or above; a spare flop's clock path is tested only on a test
+  description; the ASAP7 LEF has no antenna rules; the cluster grid expects
+  one row of SRAMs along the north edge.
+
+
 Release 1.4.1
 =============
 

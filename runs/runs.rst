@@ -444,3 +444,24 @@ leave. Area is the standard-cell area without the SRAMs.
      - 108 / 16 edges
      - 0 beyond the stock rules
      - 12,873 / 13,306
+   * - ``crossing-1.4.2``, first layouts
+     - ``a38e175`` (``crossing-1.4.2.rst``)
+     - 14 lanes: GDS and views, quick sign-off (slack, electrical, clocks)
+       FAIL; 21 lanes: stopped in the tree stage (scan restitch)
+     - +40.4 (flow, routed)
+     - 0
+     - -0.55 (shift, SS, sign-off); 3,447 hold buffers
+     - 128 edges
+     - not run
+     - not run
+   * - ``crossing-1.4.2``, records
+     - ``6a9234f`` / ``9f141b2`` (``crossing-1.4.2.rst``)
+     - GDS and views, ``make record`` of both grades; the 14-lane record at
+       ``6a9234f`` (hold +4.4 ps at FF) led to the ECO stage's second input
+       pass, and the grade was recorded again at ``9f141b2``
+     - +45.8 / +41.1
+     - 0
+     - +6.1 / +5.4; 3,136 / 2,722 hold buffers
+     - 136 / 21 edges
+     - 0 beyond the stock rules
+     - 12,900 / 13,302

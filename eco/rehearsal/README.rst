@@ -51,7 +51,8 @@ grades, because the register names agree:
      - drives ``u_decide.u_select.candidate[2]$_DFF_P_/D``
 
 Only ``offer`` lies on the old D path. Every net that the change touches is
-routed on M1 to M4 in both grades' layouts, as the metal-only stage needs.
+wired on M1 to M5 in both grades' layouts of release 1.4.2, as the
+metal-only stage needs.
 The first form of the rehearsal dropped filter 4 through ``candidate[3]``,
 whose D net at 21 lanes has seven pins and wires on M6 and M7, and the stage
 refused it there (``runs/rehearsal-1.4.rst``).
@@ -111,4 +112,6 @@ Results
 -------
 
 The runs of the rehearsal, the ECO stage's choice of spares and the
-rehearsal's whole sign-off of both grades are in ``runs/rehearsal-1.4.rst``.
+rehearsal's whole sign-off of both grades are in ``runs/rehearsal-1.4.rst``,
+``runs/rehearsal-1.4.1.rst`` and, on release 1.4.2's layouts,
+``runs/crossing-1.4.2.rst``.
