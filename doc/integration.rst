@@ -48,8 +48,9 @@ compares them with the ones that each build writes. The netlist, the
 parasitics and the GDS stay build products. Those of release 1.4.2's layouts,
 in ``build/ccalf/`` and ``build/ccalf-l21/``, are as follows. They are the
 layouts on which the figures of release 1.4.2 were recorded
-(``runs/crossing-1.4.2.rst``); the release runs rebuild both from a fresh
-clone with an empty build folder and hold the committed views to them:
+(``runs/crossing-1.4.2.rst``); the release runs at ``8577b21`` rebuilt both
+from a fresh clone with an empty build folder and held the committed views
+to them:
 
 .. list-table::
    :header-rows: 1
@@ -61,14 +62,14 @@ clone with an empty build folder and hold the committed views to them:
      - 8,991,861 bytes
      - ``e676aba1aa586f9c224f2a7ebb5f82ecbe7efc2e7d21351914900fea34cdfd9e``
    * - 14 lanes, ``final.gds``
-     - 123,953,720 bytes
+     - 123,954,356 bytes
      - differs between builds (write time)
    * - 14 lanes, ``handoff/ccalf.v``
-     - 10,297,380 bytes
-     - ``4e90f63be854078118281f03573f8b564db4fc040bbb48e4143fd60bcb735953``
+     - 10,297,518 bytes
+     - ``d1ba00291f2ae76d3e9239895fe42d2d21b27bfce606e44ac20b446fb9a822b0``
    * - 14 lanes, ``final.def``
-     - 109,615,552 bytes
-     - ``51099727eef5271254b9aea910f2bd3b67ec6b64aa60ff69e3b2a32ca7bf61c3``
+     - 109,616,042 bytes
+     - ``7e05a581074cbe44b3b36ba1b38f3c2fa0273b85d2048551008fcb5678fad975``
    * - 21 lanes, ``ccalf.v`` (synthesized)
      - 9,483,534 bytes
      - ``0d36ce66757a9ced95d8340f65618a06819c91dbfd68c4e6cadb01173ad66f8a``

@@ -22,12 +22,14 @@ the spare lists change (``runs/crossing-1.4.2.rst``).
      - Sign-off
    * - ``ccalf``, 14 lanes
      - ``9f141b2``
-     - SIGNOFF PASS, 29 checks (``make record``), every project check, and
-       the rehearsal's record, 12 checks pass
+     - SIGNOFF PASS, 30 checks, every project check, and the rehearsal
+       SIGNOFF PASS, 30 checks, ``make signoff RELEASE=1`` at ``8577b21``
+       (``runs/crossing-1.4.2.rst``)
    * - ``ccalf-l21``, 21 lanes
      - ``6a9234f`` (``9f141b2`` rebuilds it byte for byte)
-     - SIGNOFF PASS, 29 checks (``make LANES=21 record``), every project
-       check, and the rehearsal's record, 12 checks pass
+     - SIGNOFF PASS, 30 checks, every project check, and the rehearsal
+       SIGNOFF PASS, 30 checks, ``make LANES=21 signoff RELEASE=1`` at
+       ``8577b21`` (``runs/crossing-1.4.2.rst``)
 
 Release 1.4.1 stays buildable from its commit: check out ``434f311`` in a
 fresh clone and run ``make handoff``, which gave its 14-lane DEF
@@ -168,6 +170,13 @@ Checks of release 1.4.2
   check passes (14 lanes on the layout of ``6a9234f``).
 * ``make cfg-status-fault``: the STATUS test passes on the RTL and fails on
   both planted faults; on the release 1.4.1 RTL it fails all four cases.
+* ``make signoff RELEASE=1 SIGNOFF_JOBS=14`` and ``make LANES=21 signoff
+  RELEASE=1 SIGNOFF_JOBS=14`` at ``8577b21``, one after the other, each in a
+  fresh clone with an empty build folder: both layouts rebuilt with the
+  recorded digests, SIGNOFF PASS with 30 checks for each grade and for each
+  rehearsal, and every project check passing, in 72 and 57 minutes.
+* CI (``.ci/run``) on a fresh clone of ``8577b21`` with an empty home,
+  beside the 14-lane release run: 8 of 8 steps passed in 11 minutes.
 
 Known weaknesses added or left in release 1.4.2
 -----------------------------------------------

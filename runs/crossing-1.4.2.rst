@@ -231,3 +231,77 @@ SLVT rose from 6.2% to 11.9% at 14 lanes and from 6.0% to 8.4% at 21, under
 the 25% limit; the new netlists' repair chose more SLVT cells, and nothing
 was done about it.
 
+
+Release runs
+------------
+
+Each grade ran ``make signoff RELEASE=1 SIGNOFF_JOBS=14`` at ``8577b21`` in a
+fresh clone whose build folder started empty, one grade after the other. It
+builds the grade from the RTL, runs the whole sign-off with ``--release``,
+the project checks and the rehearsal with its own whole sign-off. CI
+(``.ci/run`` on a fresh clone of ``8577b21`` with an empty home) ran beside
+the 14-lane run: 8 of 8 steps passed in 11 minutes.
+
+Both builds gave the digests of the recorded layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256, 14 lanes
+     - SHA-256, 21 lanes
+   * - ``ccalf.v`` (synthesized)
+     - ``e676aba1aa586f9c224f2a7ebb5f82ecbe7efc2e7d21351914900fea34cdfd9e``
+     - ``0d36ce66757a9ced95d8340f65618a06819c91dbfd68c4e6cadb01173ad66f8a``
+   * - ``handoff/ccalf.v`` (final netlist)
+     - ``d1ba00291f2ae76d3e9239895fe42d2d21b27bfce606e44ac20b446fb9a822b0``
+     - ``2b897e260c3ffda336b19ac309e0b2970884aeff5b505dd43beca6681b275261``
+   * - ``final.def``
+     - ``7e05a581074cbe44b3b36ba1b38f3c2fa0273b85d2048551008fcb5678fad975``
+     - ``a36472ff87a648ef1d8842ef0fe5a867192d902396da5fa2969089089f14272d``
+
+``ccalf`` ended with status 0 after 71.8 minutes::
+
+    PASS  rebuilt      8 of 8 items passed, 3 s
+    PASS  crossings    7 of 7 items passed, 153 s
+    PASS  slack        42 of 42 items passed, 267 s
+    PASS  equiv        6 of 6 items passed, 264 s
+    PASS  rtl          7 of 7 items passed, 1201 s
+    PASS  drc          3 of 3 items passed, 1300 s
+    PASS  mutants      2 of 2 items passed, 1314 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ccalf: 30 passed; not applicable: frozen, antenna, levels, faults
+    check: 0 failed
+    scan: PASS, every chain shifts its pattern to scan_out
+    cfg_status: PASS, STATUS holds transfer_pending until the record is in the core, and a core reset sets no frame error
+    check_views: 78 passed, 0 failed
+    signoff: ccalf rehearsal SIGNOFF PASS ccalf-rehearsal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The other checks of the sign-off passed, and so did every project check:
+``reset-x`` (three runs), ``ahb-reset``, ``enable-flops``, ``check-spares``
+(each kind within 13.7 um, the clock gate within 73.3 um) and
+``check-spares-faults`` (all four faults fail it).
+
+``ccalf-l21`` ended with status 0 after 57.4 minutes::
+
+    SIGNOFF PASS ccalf-l21: 30 passed; not applicable: frozen, antenna, levels, faults
+    check: 0 failed
+    reset-x: 0 of 3 runs failed
+    cfg_status: PASS, STATUS holds transfer_pending until the record is in the core, and a core reset sets no frame error
+    check_views: 83 passed, 0 failed
+    signoff: ccalf-l21 rehearsal SIGNOFF PASS ccalf-l21-rehearsal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every project check passed here too (``check-spares``: each kind within
+13.7 um, the clock gate within 73.8 um; all four planted faults fail it).
+
+Not run
+-------
+
+* The rehearsal's control proof and DRC at further seeds over the
+  rehearsal's changed nets were not run on the new layouts; both stay open
+  from release 1.4.1.
+* ``make congestion-spares`` and ``make compare-tree`` were not run on the
+  new layouts; the tree before repair is no longer release 1.3.1's, since
+  the netlist is new.
+* Only the 14-lane test of ``make cfg-status`` ran against the release
+  1.4.1 RTL; the project checks ran it on the mended RTL in both grades.

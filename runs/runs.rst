@@ -465,3 +465,14 @@ leave. Area is the standard-cell area without the SRAMs.
      - 136 / 21 edges
      - 0 beyond the stock rules
      - 12,900 / 13,302
+   * - ``release-1.4.2``
+     - ``8577b21``, layouts built anew in clean clones
+       (``crossing-1.4.2.rst``)
+     - GDS and views, ``make signoff RELEASE=1`` with the rehearsal, both
+       grades
+     - +45.8 / +41.1
+     - 0
+     - +6.1 / +5.4; 3,136 / 2,722 hold buffers
+     - 136 / 21 edges
+     - 0 beyond the stock rules
+     - 12,900 / 13,302
